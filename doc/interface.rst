@@ -254,7 +254,8 @@ The outcome where two requests meet on one resource is given below.
   current image ends, or after its drain has been issued.
 * An ABORT while an image runs ends it at once. Its slot is then drained as
   for a completed image, whatever its drain flag. An ABORT while an image is
-  armed and waits cancels that arm. An ABORT with no image, or during a
+  armed and waits cancels that arm, and a queued arm then becomes the armed
+  image in the next cycle. An ABORT with no image, or during a
   drain, changes nothing. A queued arm is never cancelled. An ABORT is never
   refused.
 * Beats accepted on the pixel port while an ABORT transfer is in progress

@@ -1,0 +1,93 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the Chert-ROI architecture
+.. ==========================================================================
+
+=======================
+Chert-ROI design review
+=======================
+
+The architecture was reviewed against the requirements before design work
+by working concrete cases through it, and a second review covered the
+crossings, resets and clock gating. The faults found are listed below with
+their severity, fix and covering test or run.
+
+====  ==================================================  ========  ==============================================  ===========================
+id    failing case                                        severity  fix                                             covering test or run
+====  ==================================================  ========  ==============================================  ===========================
+R1    A drain sees ``res_ready`` high in one cycle and    serious   ``res_ready`` drives the output buffer pop and  ``test=backpressure``,
+      low in the next. With ``res_ready`` only                      the D input of the advance-enable flop, with    ``test=workload``
+      registered, that result is sent twice or lost, and            4.45 ns left. The advance enable stays a flop
+      sending every other cycle instead puts the last               output.
+      sum about 140 cycles after the last beat.
+R2    In a window two beats wide at an odd origin, beat   serious   A write-history register per bank. The bypass   ``test=bypass``,
+      k is read on the edge that writes beat k - 2 to               takes the P11 sum, then the history, then the   ``make bench-lanes2``
+      the same word. The sum of k - 2 is then held                  macro, and issues no port A read on a match. A
+      nowhere in k's add cycle, and bank 1 keeps only               drain token's bypass value is its zero.
+      every second row.
+R3    After reset the host writes table 0 word 0.         serious   Each root-gate enable is a registered OR of a   ``test=port``,
+      Accesses are allowed only while idle, but all root            running image, valid tokens in its stages and   ``test=workload``
+      gates are off while idle, so the write is lost and            a pending register access. Idle begins only
+      the read-back hangs or returns stale data.                    with the output buffer empty. Beats with no
+                                                                    image armed are discarded by the ungated input
+                                                                    buffer control.
+R4    ``reg_rst_n`` clears the payload while the core     serious   Payload and response flops have no reset. The   ``test=resets``
+      samples it and writes a wrong table word or arms              request and acknowledge synchronisers reset to
+      an image. A short reset on one side lets a stale              the busy level, and each side waits for the
+      acknowledge complete a later read, or makes the               other's level low. ``reg_err`` comes from a
+      core execute a still-high request again.                      core-reset flag during core reset. Minimum
+                                                                    reset lengths are derived.
+R5    An 80 um accumulator channel leaves 10 rows         serious   160 um channels with about 82,000 um2           first placement (runs/)
+      (26,600 um2) inside its halos for about 29,000 um2            placeable. The column grows to 908 um.
+      of logic of two banks. It cannot legalise or
+      route, and the one-cycle loop cannot move out of
+      it.
+R6    Tables, accumulators, gaps and an east output       serious   The accumulator column stands against the east  first synthesis (runs/)
+      strip need 2,362 to 2,442 um of row. At 53% and               edge with the output buffer halves above and
+      1.6:1 the core is 2,421 um wide at 0.5 mm2 of                 below it, and macros are 20 um apart. The
+      cells and 2,334 um at ``LANES`` = 2.                          2,312 um row fits down to 0.33 mm2 of cells.
+m1    A gain of 0x800 or more taken as signed turns a     minor     The signed 17-bit difference is multiplied by   ``test=gains``
+      positive correction negative.                                 the gain zero-extended to 13 bits.
+m2    Macro inputs need up to 1.05 ns of hold on data     minor     All eight macros are clocked up to 0.5 ns       hold after clock tree
+      and bit-mask pins and 0.92 ns on addresses at slow            early, and hold buffers are placed at the
+      (0.41 ns at fast), on several hundred pins.                   pins.
+m3    The advance enable reaches 12 macro port enables    minor     The advance-enable budget counts 12.            first placement (runs/)
+      (one per table, two per accumulator), not the 8
+      first counted.
+m4    The accumulate loop has 0.76 ns of margin, about    minor     The loop logic sits at the middle of each pin   first placement (runs/)
+      0.5 ns after the wire from the end data pins of               row, and the macros are clocked early.
+      its macro.
+m5    The drain cannot overlap the next image, because    minor     Throughput is held as 1,024 cycles for the      ``test=workload``
+      both accumulator ports are busy on each beat.                 beats of an image (image_cycles x lanes at
+      Back-to-back images therefore start 1,088 cycles              most 4,096), and frame_cycles is recorded.
+      apart, not 1,024.
+m6    At ``LANES`` = 2 a beat becomes two tokens, which   minor     Drain tokens still issue one per cycle, and     ``make bench-lanes2``
+      could stretch the drain and the result latency.               the latencies hold.
+m7    A window past 16 beats or 64 rows, or a missing     minor     Such windows are refused with ``reg_err``. A    ``test=frames``
+      ``pix_eol``, lets beats alias onto other sites or             line ends at beat WIDTH - 1 with EOL_ERR, and
+      into the next slot.                                           beats outside the window update nothing.
+m8    In scan shift the macro enables come from shifting  minor     The wrappers hold the memory enables low while  scan shift simulation
+      flops and can write at random.                                ``scan_en`` is high.
+m9    A window write while an image runs with an arm      minor     Window and slot are latched when an image is    ``test=arming``
+      queued could change the running or the queued                 armed.
+      image.
+m10   The macros' ``VDD!`` pins cover only a band of      minor     Metal5 straps are placed over both supply       sign-off grid and ir checks
+      38.8 um (tables) or 47.0 um (accumulators) next to            bands of each macro.
+      the pin row, which a uniform strap pitch can miss.
+m11   Idle power measured only unarmed misses the usual   minor     The pixel-path root gate opens at the first     ``test=workload``
+      state of an exposure, armed and waiting for                   ``pix_sof``, and idle is measured armed and
+      ``pix_sof``.                                                  unarmed.
+m12   The bound of 16 cycles from beat to accumulator     minor     The bound is stated in the pipeline section of  none, text only
+      update was missing from the timing budget.                    the specification.
+S1    ``rst_n`` falls as a ``reg_clk`` edge samples the   serious   The flag passes two further ``reg_clk`` flops   ``test=resets``
+      core-reset flag, which steers the port logic                  that only ``reg_rst_n`` resets, and only their
+      directly. Some flops take the new level and others            output steers the port. The minimum ``rst_n``
+      the old, and a transfer can be answered twice or              length covers these edges.
+      with a mixed answer.
+S2    ``rst_n`` falls during a table access and changes   serious   None in hardware. The tables are undefined      ``test=resets``
+      the macro's address or enable close to its clock              after a core reset, and the host reloads them
+      edge, which can corrupt any table word.                       before it arms an image.
+S3    An image armed without a drain ends while its last  serious   The accumulate root-gate enable includes any    ``test=pauses``
+      beat is in P1 to P8. The accumulate root gate sees            valid token from P1 to P12 or in the output
+      no running image, no drain and no token in P9 to              buffer, and running, draining and clearing.
+      P12 and closes, and the beat's update is lost.
+====  ==================================================  ========  ==============================================  ===========================

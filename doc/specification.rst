@@ -1,0 +1,789 @@
+.. ==========================================================================
+.. specification.rst : Chert-ROI function, architecture and floorplan
+.. ==========================================================================
+
+=======================
+Chert-ROI specification
+=======================
+
+1 Design
+========
+
+Chert-ROI is the region-of-interest readout engine of a neutral-atom array
+controller. It receives the camera's region of interest, up to 64 x 64
+pixels, as a valid/ready stream of four 16-bit pixels per beat. Each pixel
+is corrected for offset and gain and is added, with a signed weight, into the
+32-bit sums of the atom sites whose 8 x 8-pixel footprints cover it. After the
+last beat of an image the block sends the 256 sums of the 16 x 16 site array,
+four per result. Thresholding is done downstream, and one engine serves one
+camera.
+
+The block is one flat design in IHP SG13G2, closed at 106 MHz. It contains
+about 31,000 standard cells and eight SRAM macros (four pixel tables and four
+accumulators). Its ports, its register map and the outcome of requests that
+meet are given in the interface specification.
+
+The names below are fixed for the RTL, the constraints, the flow and the
+sign-off configuration.
+
+=====================  ========================================================
+item                   name
+=====================  ========================================================
+top module and level   ``chert_roi``
+timing modes           ``func`` (functional), ``shift`` (scan shift)
+clocks                 ``clk`` (core), ``reg_clk`` (register port)
+resets                 ``rst_n`` (core), ``reg_rst_n`` (register port), both
+                       active low, asserted asynchronously, released through
+                       synchronisers
+sizing parameter       ``LANES`` in ``chert_roi_pkg``, 4 planned
+=====================  ========================================================
+
+A beat takes 4 / ``LANES`` cycles, and this must be a whole number, so
+``LANES`` is 4 or 2.
+
+2 Function
+==========
+
+2.1 Correction
+--------------
+
+Each raw pixel is corrected with the offset and gain of its table word as
+
+``corr = sat16( floor( ((raw - offset) x gain + 512) / 1024 ) )``
+
+The difference of the unsigned 16-bit pixel and the unsigned 12-bit offset is
+a signed 17-bit value. The gain is unsigned Q2.10 and is zero-extended to 13
+bits before the multiply, and gains of 0x800 and above therefore stay
+positive. The product lies between -4,095 x 4,095 and 65,535 x 4,095 and fits
+in 29 signed bits. Adding 512 before the floor shift rounds the quotient half
+up, and ``sat16`` clamps it to -32,768 to 32,767.
+
+2.2 Sites, banks and groups
+---------------------------
+
+Site (i, j), with column i and row j from 0 to 15, covers pixel columns 4i
+to 4i + 7 and rows 4j to 4j + 7. Its bank is 2 (j mod 2) + (i mod 2) and its
+group is (j div 2) x 8 + (i div 2). Each group therefore holds one site of
+each bank, and the 256 sites form 64 groups. Because the footprints overlap
+on a 4-pixel pitch, a beat lies in one 4 x 4 cell, which is covered by at
+most one site of each bank.
+
+2.3 Weighted sums
+-----------------
+
+For each bank b whose covering site exists, a beat adds the four products
+corr(p) x w\ :sub:`b`\ (p) to that site's sum, where w\ :sub:`b`\ (p) is the
+signed 10-bit weight b of pixel p's table word. A product is at most
+32,768 x 512 = 2\ :sup:`24` in magnitude and takes 26 signed bits, and the
+sum of four takes 28. Site sums are 32-bit two's complement and wrap modulo
+2\ :sup:`32`.
+
+One image cannot overflow a sum. A site's footprint holds 64 pixels, and its
+sum therefore lies within 64 x 2\ :sup:`24` = 2\ :sup:`30` of zero. A slot that
+collects two or more exposures without a drain can wrap.
+
+2.4 Throughput
+--------------
+
+At ``LANES`` = 4 one beat is accepted per cycle of an image, and the
+1,024 beats of a 64 x 64 image take 1,024 cycles. The drain that follows
+holds ``pix_ready`` low for 64 cycles, and back-to-back images therefore
+start 1,088 cycles apart (10.26 us at 9.433 ns). At ``LANES`` = 2 the image
+takes 2,048 cycles and the frame 2,112.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+The engine is one in-order pipeline on ``clk`` that carries one token per
+cycle. A token is a pixel beat (or half a beat at ``LANES`` = 2), a drain
+token or a clear token. The stages at ``LANES`` = 4 are listed below. A token
+that enters P0 on edge 0 enters stage Pk on edge k.
+
+=======  =================  =====================================================
+stage    unit               work
+=======  =================  =====================================================
+P0       input buffer       two-entry skid buffer, ``pix_ready`` from a flop
+P1       window             row and beat counters, frame checks, table address,
+                            site word and valid flag of each bank, drain and
+                            clear tokens
+P2       table read         one read of all four table macros, address register
+                            beside each macro
+P3       table capture      64-bit words registered at the macro data pins, with
+                            no logic between
+P4..P7   correction lanes   difference, multiply by the gain, add 512, shift by
+                            10, saturate
+P8       scatter array      16 products, each lane's corrected pixel times its
+                            weight for each bank
+P9       bank sums          four lane products of each bank summed to 28 bits,
+                            port A read address presented, bypass compare
+                            registered
+P10      accumulate         read word arrives, new sum is the bypassed or read
+                            word plus the bank sum, modulo 2\ :sup:`32`
+P11      write back         new sum registered and written through port B on the
+                            edge that ends P11
+P12      output buffer      two-entry result buffer, ``res_valid`` from a flop
+=======  =================  =====================================================
+
+Stage boundaries may move in the RTL, but a beat accepted on edge 0 must be
+written to its accumulator words by edge 16. With the stages above it is
+written on edge 12.
+
+3.2 Result latency
+------------------
+
+The first drain token enters P1 one cycle behind the last beat of an image.
+With a write-back latency of L edges, that token loads the output buffer on
+edge L + 1, and with ``res_ready`` high its result is taken on edge L + 2.
+The other 63 results follow one per cycle, and the last is taken on edge
+L + 65. The latency limits are listed below.
+
+=====================================  ==========  ==========  ==========
+figure (edges after the last beat)     at L = 12   at L = 16   limit
+=====================================  ==========  ==========  ==========
+first result handshake                 14          18          20
+last result handshake                  77          81          84
+=====================================  ==========  ==========  ==========
+
+The bound of 16 on L keeps both figures inside their limits with 2 and 3
+cycles to spare.
+
+3.3 Advance enable
+------------------
+
+A single advance enable holds or moves all stages, valid bits and macro
+accesses in the same cycle. It is the output of one flop, whose D
+input is true when at most one entry of the output buffer will be occupied
+after the current edge. Its buffer tree therefore has a whole cycle to reach
+about 120 clock-gate enables and the 12 macro port enables (one port on each
+table macro and two on each accumulator macro). The second buffer entry
+absorbs the result that is still moving when the enable falls.
+
+Valid bits are clocked by the advance enable alone. Each stage's data
+registers sit behind an enable-driven clock gate whose enable is the advance
+enable and the valid bit of the token being loaded. The pipeline keeps moving
+with bubbles when no beat arrives, and the last beats of an image do not
+wait for the next image. ``pix_valid`` acts only on the input buffer.
+
+3.4 Bypass and write history
+----------------------------
+
+Port A of each accumulator macro reads and port B writes. In its add cycle
+(P10) a token can depend on two earlier tokens whose sums are not yet in the
+macro:
+
+* the token one cycle ahead, whose new sum is in P11 and not yet written,
+* the token two cycles ahead, which is written on the same edge that samples
+  this token's read address.
+
+Each bank keeps a write-history register that holds the word, address and
+valid bit of the last port B write for one more cycle. The bypass takes the
+P11 sum first, then the write-history word, then the macro word. On a match
+the port A read is not issued at all, because the macro's datasheet gives no
+behaviour for a read that meets a write on the same word. Note that the kit's
+simulation model returns the old word in that case, and a missing bypass
+therefore shows up as a wrong sum in simulation.
+
+A 64-beat-wide window exercises only distance 1. Windows one and two beats
+wide, odd origins, gaps in ``pix_valid`` and ``LANES`` = 2 exercise
+distance 2.
+
+3.5 Drain and clear
+-------------------
+
+When an image with the drain flag ends, the window stage holds ``pix_ready``
+low and issues 64 drain tokens, one per group in ascending order. A drain
+token follows the last beat through the same stages and bypass. It reads the
+four banks' words of its group, sends them to the output buffer as one result,
+and writes zeros behind them, which leaves the slot clear for its next image.
+The bypass value that a drain token leaves in P11 and in the write history is
+the zero it writes, not the sum it sends.
+
+The next image's beats wait behind the drain tokens. Both accumulator ports
+are busy on each beat of an image, and the 84-cycle limit on the last result
+leaves no room to spread the drain over the next image.
+
+After ``rst_n`` is released the window stage issues 256 clear tokens, one per
+word address, which write zeros to all four accumulator macros. Because the
+macros power up with unknown content, ``pix_ready`` stays low and
+STATUS.CLEARING stays set for these 256 cycles (2.41 us).
+
+3.6 Two lanes
+-------------
+
+At ``LANES`` = 2 the correction lanes and the scatter array are halved, and a
+beat becomes two tokens on consecutive cycles. Both tokens update the same
+site words, which makes the distance-1 bypass the normal case. The table
+macros are still read once per beat. Drain tokens still issue one per cycle.
+The first drain token now trails the second token of the last beat, and both
+result latencies of section 3.2 grow by one cycle (15 and 78 at L = 12) while
+staying within the same limits.
+
+4 Memories and word formats
+===========================
+
+Each macro sits behind a wrapper module. The wrapper ties the BIST ports
+inactive and the ``A_DLY`` and ``B_DLY`` pins to 1, as the datasheet
+requires. It also forces the memory enables low while ``scan_en`` is high,
+because shifting flops would otherwise issue random writes, and the two-port
+macro has no conflict handling. The macros are listed below.
+
+=============  ======================================  ================  =====
+memory         kit cell                                size (um)         count
+=============  ======================================  ================  =====
+pixel table    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    784.48 x 336.46   4
+accumulator    ``RM_IHPSG13_2P_256x32_c2_bm_bist``     702.83 x 136.97   4
+=============  ======================================  ================  =====
+
+Table p serves pixel p of each beat. Its word address is r x 16 + bx for the
+beat at frame row r and beat column bx, which uses all 1,024 words for a
+64 x 64 frame. The fields of a table word are listed below.
+
+=======  =========  ==========================================
+bits     field      format
+=======  =========  ==========================================
+11:0     offset     unsigned 12-bit
+23:12    gain       unsigned Q2.10
+33:24    weight 0   signed 10-bit, site of bank 0
+43:34    weight 1   signed 10-bit, site of bank 1
+53:44    weight 2   signed 10-bit, site of bank 2
+63:54    weight 3   signed 10-bit, site of bank 3
+=======  =========  ==========================================
+
+Accumulator b holds the sums of bank b. Its word address is
+slot x 64 + group, and the four slots of 64 groups fill all 256 words. A word
+is a 32-bit two's complement sum.
+
+5 Site and bank addressing
+==========================
+
+The window stage turns each beat into one table address and four
+accumulator words. A beat at frame beat column bx and row r lies in cell
+cx = bx, cy = r div 4. The covering site of bank b is the one among columns
+cx - 1 and cx whose parity is b mod 2, and among rows cy - 1 and cy whose
+parity is b div 2. The mapping is listed below.
+
+=========================  ==================================================
+quantity                   value for bank b
+=========================  ==================================================
+site column                i\ :sub:`b` = cx - ((cx - (b mod 2)) mod 2)
+site row                   j\ :sub:`b` = cy - ((cy - (b div 2)) mod 2)
+site exists                i\ :sub:`b` >= 0 and j\ :sub:`b` >= 0
+accumulator word           slot x 64 + (j\ :sub:`b` div 2) x 8 +
+                           (i\ :sub:`b` div 2)
+=========================  ==================================================
+
+Beats in cell column 0 or cell row 0 therefore update fewer than four sites.
+A bank whose site does not exist is left untouched, and its valid flag is
+clear for that token.
+
+6 Register map
+==============
+
+The register port addresses 32-bit words with a 15-bit address. The tables
+take 4 x 1,024 x 2 = 8,192 words from 0x0000, because each 64-bit word is
+written one half at a time with the macro's bit mask. The accumulators take
+4 x 256 = 1,024 words from 0x2000. The control registers (WIN_X, WIN_Y, ARM,
+ABORT, STATUS, ERROR and CONFIG) start at 0x4000. All eight macros can be
+reached through the port for a march test. The map and its field
+layout are given in the interface specification, section 4.2.
+
+The port hands one access at a time to the core. A request passes two
+``clk`` synchroniser flops, the core performs the access in about four
+cycles, and the acknowledge passes two ``reg_clk`` synchroniser flops and
+the output flop. The answer is therefore expected about nine ``reg_clk``
+cycles after the request, against the limit of 32 in the interface
+specification, section 4.1.
+
+7 Arming, abort and slots
+=========================
+
+An image is armed by an ARM write with a slot and a drain flag. The write
+copies the slot, the flag and the current window into the arm. Later window
+writes therefore affect only later arms. One further arm can be queued while an
+image is armed, running or draining. The control states are listed below.
+
+===========  ==============================  ===================================
+state        entered                         left
+===========  ==============================  ===================================
+CLEARING     on release of ``rst_n``         after 256 clear tokens
+IDLE         when nothing is armed,          on an ARM write
+             running or draining and the
+             pipeline and output buffer are
+             empty
+ARMED        on an ARM write, or from the    on the first accepted beat with
+             queue                           ``pix_sof``, or on an ABORT
+RUNNING      on that beat                    after the last beat of line
+                                             HEIGHT - 1, or on an ABORT
+DRAINING     when an image with the drain    after 64 drain tokens
+             flag ends, or on an ABORT of a
+             running image
+===========  ==============================  ===================================
+
+A queued arm becomes the armed image in the cycle after the current image
+ends, or after its drain has been issued. An image armed without the drain
+flag leaves its sums in its slot. Several exposures can thus be summed and
+sent by a later image armed to the same slot with the flag. An ABORT of a
+running image drains its slot whatever its flag. The remaining outcomes of
+ARM and ABORT are given in the interface specification, section 4.3.
+
+Beats that arrive while no image is running are accepted and discarded by
+the input buffer's control, which is not gated.
+
+8 Frame errors
+==============
+
+The window stage checks each beat of a running image against the frame
+rules of the interface specification, section 2.2. A line that ends on
+``pix_eol`` before beat WIDTH - 1, or reaches beat WIDTH - 1 without
+``pix_eol``, sets EOL_ERR and ends there. A ``pix_sof`` inside an image sets
+SOF_ERR and restarts the counters at beat 0 of line 0, and the sums already
+added stay in the slot. Both flags are sticky until written with a one.
+Because a line never holds more than WIDTH beats, no beat can reach a site
+outside the window or a word of another slot.
+
+A window write with X0 + WIDTH above 16, Y0 + HEIGHT above 64, or a size of
+0 is refused with ``reg_err``, and the register keeps its value.
+
+9 Resets
+========
+
+Each reset acts on its own domain alone, and no port accepts a transfer
+while the logic behind it is in reset. The effect and minimum length of each
+reset are listed below.
+
+=============  ===============  ==============================================================
+reset          minimum length   effect
+=============  ===============  ==============================================================
+``rst_n``      60 ns, three     ``pix_ready`` and ``res_valid`` are low, and register requests
+               ``reg_clk``      are answered with ``reg_err``. After release the control
+               periods          registers and the result buffer are at their reset values,
+                                the 256-cycle clear runs and the table contents are undefined.
+``reg_rst_n``  60 ns, three     ``reg_ack`` and ``reg_err`` are low, and a transfer in progress
+               ``reg_clk``      is abandoned without an answer.
+               periods
+=============  ===============  ==============================================================
+
+The payload flops in ``reg_clk`` and the response flops in the core have no
+reset, so a reset on one side never changes a word that the other side may
+be sampling. The request synchroniser in the core and the acknowledge
+synchroniser in ``reg_clk`` reset to the busy level. After its reset each
+side therefore waits until it sees the other side's level low before it
+starts or completes a transfer, and no stale answer can complete a later
+request.
+
+While ``rst_n`` is low, the ``reg_err`` answer comes from a core-reset flag
+in the ``reg_clk`` domain. The flag is set asynchronously by ``rst_n`` and
+released only after the core has left reset, and it reaches the port logic
+through two further flops (section 16). The minimum length gives the flag
+two ``reg_clk`` edges to pass those flops with one edge to spare, and it
+spans at least six ``clk`` edges. The two resets may be asserted and
+released in any order.
+
+10 Clocks and modes
+===================
+
+10.1 Clocks
+-----------
+
+The two clocks are asynchronous. Their constraints are listed below.
+
+=============  =======  ==========  ===========  ===========
+clock          mode     period      setup unc.   hold unc.
+=============  =======  ==========  ===========  ===========
+``clk``        func     9.433 ns    280 ps       50 ps
+``reg_clk``    func     20 ns       600 ps       50 ps
+both           shift    40 ns       600 ps       50 ps
+=============  =======  ==========  ===========  ===========
+
+Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast (1.32 V, -55 C) corners, with 5% early and late derates on cells and
+nets at both corners.
+
+10.2 Modes
+----------
+
+In ``func`` both ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. In ``shift`` both are held at 1, both clocks run at 25 MHz from
+the tester, all clock gates are transparent and all memory enables are held
+low. No capture mode is timed. The capture paths are the functional paths,
+which ``func`` times at 106 MHz, apart from the raw reset ports that bypass
+the reset synchronisers in test mode.
+
+10.3 Port budgets
+-----------------
+
+Port budgets count from the mean clock arrival at the registers. Inputs are
+driven by ``sg13g2_buf_2`` and clocks and resets by ``sg13g2_buf_4``. The
+budgets in ``func`` are listed below.
+
+===================  ===========  ==========  ==========  ==========
+interface            clock        input       output      load
+===================  ===========  ==========  ==========  ==========
+pixel input          ``clk``      3.8 ns      3.8 ns      10 fF
+result output        ``clk``      4.7 ns      4.7 ns      30 fF
+register port        ``reg_clk``  9.0 ns      9.0 ns      10 fF
+===================  ===========  ==========  ==========  ==========
+
+The result outputs drive 30 fF because the discriminator lies across the die.
+All outputs come straight from flops and all data inputs go straight into
+flops. The two handshake inputs are the exception, because a valid/ready
+port must act on them in the cycle they arrive. ``pix_valid`` drives the
+load enable of the input buffer, whose first entry is the boundary register,
+and ``res_ready`` drives the pop of the output buffer and the D input of the
+advance-enable flop. Neither reaches the advance enable net itself.
+
+The test ports (``scan_in``, ``scan_out``) are timed in ``shift`` against the
+clock of their chain with 10 ns input and output delays. In ``func`` they
+keep 2.0 ns delays against the same clock, only so that no endpoint is left
+unconstrained.
+
+10.4 Crossings
+--------------
+
+The register port crosses to the core by a four-phase request and
+acknowledge handshake. The crossings are listed below.
+
+====================  =======================  =============================================
+signal                direction                scheme
+====================  =======================  =============================================
+request level         ``reg_clk`` to ``clk``   two-flop synchroniser, reset to busy
+payload               ``reg_clk`` to ``clk``   ``reg_we``, ``reg_addr`` and ``reg_wdata``
+                                               held in ``reg_clk`` flops, sampled only
+                                               after the synchronised request rises
+acknowledge level     ``clk`` to ``reg_clk``   two-flop synchroniser, reset to busy
+response              ``clk`` to ``reg_clk``   read data and error held in core flops,
+                                               sampled only after the synchronised
+                                               acknowledge rises
+core-reset flag       ``rst_n`` to             set asynchronously, two further flops reset
+                      ``reg_clk``              only by ``reg_rst_n``
+raw resets            port to its clock        asynchronous assertion, release through two
+                                               flops, bypassed in test mode
+====================  =======================  =============================================
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 9.4 ns,
+with ``set_false_path -hold``. The bound is shorter than one ``clk`` period,
+and a payload word therefore settles before the first edge on which the core
+can sample it, even when its request is caught by the first synchroniser flop
+at once. No clock group or full false path is used.
+
+11 Clock gating
+===============
+
+Clock gates are explicit instances of a wrapper around ``sg13g2_slgcp_1``,
+whose test enable is driven by ``scan_en``. Three root gates sit near the
+clock root, and the enable-driven gates of the stages sit below them. The
+root gates are listed below.
+
+=============  ==================================  ======================================
+root gate      clocks                              enabled while
+=============  ==================================  ======================================
+pixel          P1 to P8 and the table macros       an image runs, drain or clear tokens
+                                                   are issued, any token is valid in P1
+                                                   to P8, or a register access is
+                                                   pending
+accumulate     P9 to P12 and the accumulator       an image runs or drains, the clear
+               macros                              runs, any token is valid from P1 to
+                                                   P12 or in the output buffer, or a
+                                                   register access is pending
+register       the register-access registers       a register access is pending
+=============  ==================================  ======================================
+
+An image counts as running from its first ``pix_sof``, not from its arm, so
+the pixel path stays off while an armed image waits for its start. Because
+each enable is a registered OR, it is raised one cycle before the first
+token that needs the clock, from the input buffer control and the control
+state, which are not gated. A register access counts as pending from the
+synchronised request until the acknowledge.
+
+Only the control state, the input buffer control, the synchronisers and the
+reset logic stay ungated. These are expected to hold fewer than 200 of about
+3,600 flops, which leaves well over 90% of the flops behind a clock gate. With
+the root gates off, the idle standard-cell power is expected to be a few
+percent of full load, against the limit of 15%.
+
+12 Scan
+=======
+
+Scan flops replace the functional flops after synthesis, and eight chains
+are stitched by location after global placement. Each chain stays in one
+clock domain, so no lock-up latch is needed. Seven chains are on ``clk``
+and one is on ``reg_clk``, and no chain ends on the first flop of a
+synchroniser. At about 3,500 core flops the ``clk`` chains hold about 500
+flops each, and one load takes about 20 us at 40 ns. The ``reg_clk`` chain
+holds the port's flops, about 100.
+
+In test mode each reset synchroniser is bypassed by its raw reset port, and
+the tester controls the resets directly.
+
+13 Floorplan and power grid
+===========================
+
+13.1 Outline
+------------
+
+The starting utilization is 53%, taken as OpenROAD's ``initialize_floorplan``
+defines it, the synthesised standard-cell area plus the macro area over the
+core area. The outline is a rectangle of 1.6:1 with data flowing west to
+east. Its derivation is listed below.
+
+====================================  =============  =====================================
+quantity                              value          derivation
+====================================  =============  =====================================
+pixel table macro                     263,946 um2    784.48 x 336.46 um
+accumulator macro                     96,267 um2     702.83 x 136.97 um
+macro area                            1.441 mm2      4 tables and 4 accumulators
+standard-cell area (estimate)         0.50 mm2       31,000 cells of about 16 um2
+core area                             3.66 mm2       (1.441 + 0.50) / 0.53
+core width                            2,421 um       square root of 3.66 mm2 x 1.6
+core height                           1,513 um       core width / 1.6
+macro row                             2,312 um       2 x 784.48 + 702.83 + 2 x 20
+spare width along the row             109 um         2,421 - 2,312
+channel between the table rows        840 um         1,513 - 2 x 336.46
+accumulator column                    908 um         4 x 136.97 + 2 x 160 + 40
+space above and below the column      302 um each    (1,513 - 908) / 2
+====================================  =============  =====================================
+
+The macro row is the tightest dimension. It fits the core width for any
+standard-cell area of 0.33 mm2 or more, since a 2,312 um width at 1.6:1
+needs 3.34 mm2 of core, which 53% fills with 1.441 mm2 of macros and
+0.33 mm2 of cells. At ``LANES`` = 2 (about 0.36 mm2 of cells) the core is
+about 2,334 um wide and the row still fits.
+
+These figures are estimates until the first synthesis measures the cell
+area. The outline is then recomputed from that area and fixed at RTL freeze.
+
+13.2 Macros and channels
+------------------------
+
+Each macro keeps a 20 um halo and none is rotated by 90 degrees. Their
+placement is listed below.
+
+=========================  =====================================  ======  =============
+macro                      position                               orient  pins face
+=========================  =====================================  ======  =============
+tables 0 and 1             north edge, table 0 to the west        R0      south
+tables 2 and 3             south edge, table 2 to the west        MX      north
+accumulators 0 and 1       east edge, north pair of the column    R0, MX  the channel
+accumulators 2 and 3       east edge, south pair of the column    R0, MX  the channel
+=========================  =====================================  ======  =============
+
+The channel between the table rows holds the input buffer and window logic
+at the west pins, the correction lane of each table beside its macro's pin
+row, and the scatter array at its east end. In each accumulator pair the
+upper macro (R0) faces the lower one (MX) across a 160 um channel, which
+holds the accumulate, bypass and drain logic of its two banks. Inside the
+halos the channel is 120 um high, and the soft blockage at its west mouth
+takes 20 um of its length, which leaves 120 x 683 um, about 82,000 um2. The
+estimated 29,000 um2 of logic, loop registers, hold buffers and ties of two
+banks fills about 35% of it. Soft blockages keep other logic out of the
+channel mouths.
+
+The output buffer halves sit north and south of the accumulator column,
+beside the pair whose banks they carry. The register port logic sits in the
+south-east corner below the column.
+
+13.3 Pins
+---------
+
+Pins are placed by interface and edge. The sides are listed below.
+
+==========================  ===============================================================
+ports                       edge
+==========================  ===============================================================
+``pix_*``                   west, along the channel between the tables
+``res_sum[63:0]``           east, north of the accumulator column
+``res_sum[127:64]``         east, south of the accumulator column
+other ``res_*``             east, beside the output buffer half that drives or reads them
+``reg_*``                   south, east of table macro 3
+``clk``, ``rst_n``          north
+test ports                  north
+==========================  ===============================================================
+
+13.4 Power grid
+---------------
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, and the TopMetal1 straps are the block's supply pins. The Metal1
+rails reach TopMetal1 through via stacks. Over each macro, Metal5 straps
+cross the vertical Metal4 supply pins in both bands. These are the
+``VDD!`` band next to the pin row (38.8 um high on the tables and 47.0 um on
+the accumulators) and the ``VDDARRAY!`` band above it. A uniform strap pitch
+can miss the first band, and the straps are therefore placed over each band
+from the macro's position.
+
+Signals route on Metal1 to Metal5. TopMetal2 carries nothing and is left to
+the chip. The static IR drop must stay within 3% of the supply on each rail.
+
+14 Timing budget
+================
+
+The paths that set the period at the slow corner are listed below, with the
+5% derate and 280 ps of uncertainty on ``clk``.
+
+=====================  ===================================================================
+path                   budget
+=====================  ===================================================================
+table read             Access 7.35 x 1.05 = 7.72 ns, setup 0.20 ns and uncertainty
+                       0.28 ns leave 1.23 ns of 9.433 ns for wire and skew. The
+                       capture flops therefore stand at the data pins. The early macro clock
+                       adds up to 0.5 ns.
+accumulate loop        Access 5.32 x 1.05 = 5.59 ns, bypass mux 0.40 ns, 32-bit prefix
+                       adder 2.20 ns, setup 0.20 ns and uncertainty 0.28 ns leave
+                       0.76 ns, about 0.5 ns after 330 um of wire from the end data
+                       pins. The logic sits at the middle of its macro's pin row.
+advance enable         The root gates are clocked about 1 ns early, which leaves
+                       9.433 - 0.28 - 1.0 = 8.15 ns. After the flop, about 1.5 ns of
+                       buffering to the gate and macro enables, the AND with each
+                       valid bit and the gate's setup, more than 5 ns remain.
+``res_ready``          9.433 - 4.7 - 0.28 = 4.45 ns for about three gate levels and
+                       the buffer tree to about 140 head-register enables of the
+                       output buffer.
+``pix_valid``          9.433 - 3.8 - 0.28 = 5.35 ns for the load enables of the input
+                       buffer entries, 66 flops each.
+register port          20 - 9.0 - 0.6 = 10.4 ns from the pin to the first flop and
+                       from the last flop to the pin.
+crossings              9.4 ns maximum delay, section 10.4.
+macro input hold       Up to 1.05 ns on data and bit-mask pins and 0.92 ns on
+                       addresses at slow, 0.41 ns at fast, on up to about 900 pins.
+                       All eight macros are clocked up to 0.5 ns early, and hold
+                       buffers at the pins cover what remains of
+                       1.05 + 0.05 - 0.5 = 0.6 ns after the launching flop.
+=====================  ===================================================================
+
+15 Size
+=======
+
+The estimated sizes at ``LANES`` = 4 are listed below.
+
+==============================  ========  ================================================
+unit                            cells     content
+==============================  ========  ================================================
+scatter array and bank sums     12,500    16 signed 16 x 10 multipliers, four 4-input
+                                          adders
+correction lanes                4,500     4 multipliers of a signed 17-bit difference by
+                                          an unsigned 12-bit gain, rounding, saturation
+accumulate, bypass and drain    2,500     4 banks
+pipeline registers              3,300     about 3,300 flops
+window, control, port           3,500     window, control, register port and crossings
+buffers and ties                4,000     from synthesis
+total                           30,300
+==============================  ========  ================================================
+
+At ``LANES`` = 2 the scatter array and the correction lanes halve, which
+gives about 21,800 cells. The first synthesis measures each unit, and
+``LANES`` is then set to come nearest the planned 31,000 cells.
+
+16 Rules from the second review
+===============================
+
+A second review of the crossings, resets and clock gating added three rules.
+
+1. The core-reset flag passes through two further ``reg_clk`` flops before
+   it steers the port logic. These flops are reset only by ``reg_rst_n``, to
+   the level that means the core is in reset, and not by ``rst_n``. The
+   flag therefore never changes asynchronously inside live ``reg_clk``
+   logic.
+2. The table contents are undefined after a core reset, because the macros
+   can be accessed while ``rst_n`` falls. The host must load them again
+   before it arms an image.
+3. The accumulate root gate is enabled while any token is valid from P1 to
+   P12 or in the output buffer, and while an image runs, drains or the clear
+   runs (section 11). Counting only P9 to P12 would let it close while
+   the last beat of an image armed without a drain is still in P1 to P8.
+
+17 Verification and sign-off
+============================
+
+17.1 Testbench
+--------------
+
+The Python reference model and this specification come before the RTL. The
+self-checking testbench is written from the specifications, independently of
+the RTL. Its scoreboard checks each bank sum, group, slot and
+``res_last`` bit-exactly, and that results arrive in order with none missing
+or repeated. Its runs are listed below.
+
+=====================  =================================================================
+run                    content
+=====================  =================================================================
+``test=workload``      back-to-back 64 x 64 images with ``res_ready`` always high, then
+                       idle stretches unarmed and armed while waiting for ``pix_sof``
+``test=backpressure``  ``res_ready`` low for long stretches, toggling every cycle and
+                       random
+``test=bypass``        windows one and two beats wide at odd and even origins, random
+                       ``pix_valid`` gaps, an image to the same slot right after a drain
+``test=port``          table load right after the clear, a march test over all eight
+                       macros, refused accesses while not idle
+``test=resets``        each reset alone in every cycle of a transfer, both together, from
+                       a random state, an access in the first cycle after each release
+``test=gains``         gains at and above 0x800, saturation both ways
+``test=frames``        window limits, missing, early and extra ``pix_eol`` and ``pix_sof``
+``test=arming``        queued arms, window writes while running, each ABORT case,
+                       exposures summed without a drain
+``test=pauses``        ``pix_valid`` pauses before an image's last beat and after reset
+``test=model``         the cases of ``tests/cases`` written by the reference model
+=====================  =================================================================
+
+``make bench-lanes2`` builds and runs the same testbench at ``LANES`` = 2.
+
+The workload run prints the figures below. The sign-off goals read all of
+them except ``frame_cycles``, which is only recorded.
+
+=====================================  ================================================  ================
+line                                   meaning                                           goal
+=====================================  ================================================  ================
+``FIGURE lanes N``                     ``LANES`` of the RTL package                      2 to 4
+``FIGURE image_cycles N``              first to last accepted beat of one 64 x 64        N x lanes at
+                                       image, inclusive                                  most 4,096
+``FIGURE frame_cycles N``              one image's first accepted beat to the next       1,088 expected
+                                       one's, back to back
+``FIGURE first_sum_cycles N``          worst, last accepted beat to first result         at most 20
+                                       handshake
+``FIGURE last_sum_cycles N``           worst, last accepted beat to last result          at most 84
+                                       handshake
+=====================================  ================================================  ================
+
+The run also prints ``FIGURE load_start_ns``, ``load_end_ns``,
+``idle_start_ns``, ``idle_end_ns``, ``armed_idle_start_ns`` and
+``armed_idle_end_ns``, the time windows of the sustained load and of the two
+idle stretches, from which power is measured.
+
+17.2 Project checks
+-------------------
+
+The project's own scripts measure what the sign-off command does not. They
+are listed below, and each must be seen to fail once on a bad input.
+
+========================  =================================================================
+script check              pass condition
+========================  =================================================================
+starting utilization      53% at the floorplan, from the synthesised cell area
+gated flops               at least 90% of the flops behind a clock gate
+idle power                idle standard-cell power at most 15% of full load, both unarmed
+                          and armed, from the workload windows
+scan shift                a pattern shifted through each chain arrives intact, with
+                          all memory enables low
+four-state simulation     no control output unknown after reset (Icarus)
+floorplan and scan        placed utilization, keep-outs, pin sides, macro orientation,
+                          chains and routing layers as in sections 12 and 13, and
+                          nothing on TopMetal2
+========================  =================================================================
+
+17.3 Sign-off
+-------------
+
+The sign-off command ``signoff`` runs from ``signoff/chert_roi.toml``. It
+checks the testbench on the RTL and on the netlists, coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in both modes at both
+corners with extracted parasitics, port budgets, slew, capacitance and
+fanout, placement, routing, antennas, the power grid and IR drop, DRC and
+LVS. The project writes no copy, wrapper or test of these checks.
+
+CI runs ``signoff run --only lock,design,bench``, the flow through global
+placement and ``signoff run --early`` on the placed database. ``make
+signoff`` rebuilds the block from a clean checkout to GDS and runs the whole
+command and the scripts of section 17.2. The block is signed off when one
+such run gives SIGNOFF PASS and those scripts pass.

@@ -45,7 +45,8 @@ port              dir    width    clock     function
 ================  =====  =======  ========  ==============================================
 
 Inputs are sampled on the rising edge of their clock. ``scan_en`` and
-``test_mode`` must be held low in functional operation.
+``test_mode`` must be held low in functional operation. The result outputs
+reset to zero and hold their last value while ``res_valid`` is low.
 
 2 Pixel input
 =============
@@ -61,7 +62,11 @@ fall in any cycle.
 
 ``pix_ready`` is low while ``rst_n`` is low, during the accumulator clear that
 follows the core reset (256 cycles), while a drain is being issued, and when
-the input buffer is full. Otherwise it is high, also when no image is armed.
+the input buffer is full. It can also be low for single cycles while the
+pipeline is stopped with one beat held, and in the last cycle of an image
+that is drained, when its remaining beats are already buffered. Otherwise it
+is high, also when no image is armed. Beats that arrive during a drain wait
+in the input buffer and can start the queued image.
 
 2.2 Frames and the window
 -------------------------
@@ -173,8 +178,8 @@ With ``LANES`` = 4 one beat is accepted in every cycle of an image. A 64 x 64
 image takes 1,024 cycles, and the drain holds ``pix_ready`` low for 64 more.
 With ``res_ready`` held high, the first result handshake of a drained image
 comes within 20 cycles of its last accepted beat and the last within 84.
-With ``LANES`` = 2 a beat is accepted every second cycle and the result
-latencies are the same.
+With ``LANES`` = 2 a beat is accepted every second cycle and each result
+comes two cycles later, still within both limits.
 
 4 Register port
 ===============
@@ -191,7 +196,9 @@ host drops ``reg_req`` in the cycle after ``reg_ack``. The block starts a new
 transfer only after it has sampled ``reg_req`` low, so a request held high
 is answered once.
 
-An answer comes within 32 ``reg_clk`` cycles of the request.
+An answer comes within 32 ``reg_clk`` cycles of the request. The first
+answer after a register-port reset can also wait for a transfer that the
+reset abandoned, up to 32 more cycles.
 
 4.2 Address map
 ---------------
@@ -214,7 +221,8 @@ address          name        type   content
 0x4006           CONFIG      ro     ``[2:0]`` LANES
 ===============  ==========  =====  ===================================================
 
-TABLE half 0 is bits 31:0 of the 64-bit word and half 1 is bits 63:32. A
+A new SOF_ERR or EOL_ERR event wins over a clearing write in the same
+cycle. TABLE half 0 is bits 31:0 of the 64-bit word and half 1 is bits 63:32. A
 write changes only its half. ACCUM word w of bank b is
 ``slot x 64 + group``. Unused bits of a register read as 0 and are ignored
 on writes.
@@ -231,7 +239,7 @@ bit    name         set while
 3      DRAINING     drain tokens are being issued
 4      CLEARING     the post-reset accumulator clear runs
 5      QUEUED       a second arm is queued
-9:8    SLOT         slot of the armed, running or draining image
+9:8    SLOT         slot of the armed, running or draining image, else 0
 =====  ===========  =========================================================
 
 4.3 Accesses that meet
@@ -248,7 +256,9 @@ The outcome where two requests meet on one resource is given below.
   WIN_Y into the arm. Later window writes change only later arms, so a
   window write while an image runs, or while an arm is queued, never changes
   either of them.
-* With no image armed or running, an ARM write arms an image. With one armed,
+* With no image armed or running, an ARM write arms an image. An arm during
+  the accumulator clear is taken at once, and its image waits for the end of
+  the clear. With one armed,
   running or draining and none queued, it queues the arm. With one queued it
   is refused. A queued arm becomes the armed image in the cycle after the
   current image ends, or after its drain has been issued.
@@ -261,6 +271,8 @@ The outcome where two requests meet on one resource is given below.
 * Beats accepted on the pixel port while an ABORT transfer is in progress
   may or may not belong to the image. Beats accepted before its ``reg_req``
   rises, with the result port ready, belong to it.
+* With ``LANES`` = 2, an ABORT in the middle of a beat lets the second
+  token of that beat finish, so a beat is never half added.
 * Result back-pressure: ``res_valid`` stays high and every result output
   stays unchanged until ``res_ready`` is sampled high. No result is lost or
   repeated. The pipeline stops while the result buffer is full, which stops
@@ -273,9 +285,15 @@ The outcome where two requests meet on one resource is given below.
 --------------
 
 ``rst_n`` acts on the core domain alone. It must be held low for at least
-three ``reg_clk`` periods (60 ns), which also covers four ``clk`` periods.
-While it is low ``pix_ready`` and ``res_valid`` are low, and a register
-request is answered with ``reg_err`` and has no effect. A transfer in
+three ``reg_clk`` periods (60 ns), which also covers six ``clk`` periods.
+The register port can still forward a request up to two ``reg_clk`` edges
+after ``rst_n`` falls, and that request must meet the core's request
+synchroniser while it is still held busy. This needs
+2 x 20 + 9.4 - 2 x 9.433 = 30.5 ns, so 60 ns leaves about 29 ns of margin.
+While ``rst_n`` is low ``pix_ready`` and ``res_valid`` are low, and a
+register request is answered with ``reg_err`` and has no effect. So are
+requests in the first five ``reg_clk`` cycles after ``rst_n`` rises, while
+the core-reset flag is released through its synchronisers. A transfer in
 progress when ``rst_n`` falls is answered either with its own result or with
 ``reg_err``, and a refused write may or may not have taken effect. After
 release the window registers, the arm, the error flags and the result buffer
@@ -286,11 +304,17 @@ STATUS.CLEARING set, and the table contents are undefined.
 -----------------------
 
 ``reg_rst_n`` acts on the register port alone. It must be held low for at
-least three ``reg_clk`` periods (60 ns). While it is low ``reg_ack`` and
+least three ``reg_clk`` periods (60 ns). The handshake itself needs no
+minimum, because the request stays low until the synchronised release and
+for at least three cycles after it while the acknowledge synchroniser leaves
+its busy level, so the core always sees it low. The 60 ns covers the reset
+synchroniser with margin. While ``reg_rst_n`` is low ``reg_ack`` and
 ``reg_err`` are low. A transfer in progress is abandoned without an answer,
-and it may or may not take effect in the core. After release the port
-answers the next request once the core has finished any transfer that was
-in progress.
+and it may or may not take effect in the core. The host must drop or restart
+a transfer after any ``reg_rst_n`` pulse. A request still held high after
+the release is a new transfer, so its access can take effect twice. After
+release the port answers the next request once the core has finished any
+transfer that was in progress.
 
 5.3 Both resets
 ---------------

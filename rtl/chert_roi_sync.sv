@@ -1,0 +1,27 @@
+// ==========================================================================
+// chert_roi_sync.sv : two-flop synchroniser for one level
+// ==========================================================================
+
+module chert_roi_sync #(
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  // Nothing but the second stage may read the first, to leave it a whole period to settle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= RESET_VALUE;
+      q           <= RESET_VALUE;
+    end else begin
+      first_stage <= d;
+      q           <= first_stage;
+    end
+  end
+
+endmodule

@@ -92,6 +92,10 @@ The following rules decide which beats belong to an image.
   exactly (``pix_eol`` before beat ``WIDTH - 1``, or beat ``WIDTH - 1``
   without ``pix_eol``) sets the sticky flag ``EOL_ERR``.
 * The image ends with the last beat of line ``HEIGHT - 1``.
+* An image starts and ends when the window stage takes its first and last
+  beat. While results are held by ``res_ready``, this can trail the beats'
+  acceptance at the port by the two entries of the input buffer, so a host
+  that queues the next arm must first see STATUS.QUEUED low.
 * A beat with ``pix_sof`` inside a running image, other than its first beat,
   sets the sticky flag ``SOF_ERR`` and restarts the counters: that beat
   becomes beat 0 of line 0. The sums already added stay in the slot.

@@ -414,11 +414,13 @@ module chert_roi_control
   // Root clock gate enables
   // ==========================================================================
 
+  // The gates stay open during reset, so that registers behind them take
+  // their reset even when it is held from power-up without an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_enable  <= 1'b0;
-      accum_enable  <= 1'b0;
-      access_enable <= 1'b0;
+      pixel_enable  <= 1'b1;
+      accum_enable  <= 1'b1;
+      access_enable <= 1'b1;
     end else begin
       pixel_enable  <= token_issue | pixel_busy | running | draining | clearing | access_pending;
       accum_enable  <= token_issue | accum_busy | running | draining | clearing | access_pending;

@@ -304,8 +304,13 @@ module chert_roi_window
   assign sof_error = beat_start & (state == IMAGE_RUNNING) & head_sof;
   assign eol_error = beat_start & (head_eol != width_end);
 
-  // Beats wait in the buffer during a drain or the clear
-  assign accept_allowed = ~(clearing & ~clear_end) & (state_next != IMAGE_DRAINING);
+  // Beats wait in the buffer during a drain or the clear. The port opens
+  // one edge before the last drain token, so that the next image's first
+  // beat is issued right behind it.
+  logic drain_last_next;
+
+  assign drain_last_next = ((drain_count + {5'd0, advance & issue_drain}) == 6'd63);
+  assign accept_allowed  = ~(clearing & ~clear_end) & ((state_next != IMAGE_DRAINING) | drain_last_next);
 
   // ==========================================================================
   // Image tail

@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile : chert_roi flow, checks and sign-off entry points
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+export BUILD := build/chert_roi
+
+# Four threads in every tool, so that runs repeat exactly
+YOSYS    := yosys
+OPENROAD := openroad -no_init -threads 4 -exit
+SIGNOFF  := signoff run signoff/chert_roi.toml
+
+RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TIMING := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
+
+.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 ci-signoff ci-early clean
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# A stage runs when the hash of its inputs and tool differs from its stamp.
+# The hash holds the previous stage's stamp, so a change ripples down. File
+# dates say nothing here, because the checkout is laid anew each session.
+#   $(call stage,NAME,INPUTS,TOOL,COMMAND)
+define stage
+@hash=$$( { $(3) 2>&1; cat $(2); } | sha256sum | cut -c1-16 ); \
+if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ]; then \
+  echo "$(1): up to date"; \
+else \
+  mkdir -p $(BUILD); \
+  rm -f $(BUILD)/$(1).stamp; \
+  echo "$(1): running, log in $(BUILD)/$(1).log"; \
+  if ! $(4) > $(BUILD)/$(1).log 2>&1; then tail -20 $(BUILD)/$(1).log; exit 1; fi; \
+  echo $$hash > $(BUILD)/$(1).stamp; \
+fi
+endef
+
+synth:
+	$(call stage,1_synth,design.json $(RTL) flow/synth.tcl,$(YOSYS) -V,$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,2_1_floorplan,$(BUILD)/1_synth.stamp flow/floorplan.tcl $(TIMING),openroad -version,$(OPENROAD) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call stage,2_2_scan,$(BUILD)/2_1_floorplan.stamp flow/scan_replace.tcl $(TIMING),openroad -version,$(OPENROAD) flow/scan_replace.tcl)
+
+pdn: scan
+	$(call stage,2_3_pdn,$(BUILD)/2_2_scan.stamp flow/pdn.tcl,openroad -version,$(OPENROAD) flow/pdn.tcl)
+
+gplace: pdn
+	$(call stage,3_1_gplace,$(BUILD)/2_3_pdn.stamp flow/global_place.tcl $(TIMING),openroad -version,$(OPENROAD) flow/global_place.tcl)
+
+stitch: gplace
+	$(call stage,3_2_stitch,$(BUILD)/3_1_gplace.stamp flow/scan_stitch.tcl,openroad -version,$(OPENROAD) flow/scan_stitch.tcl)
+
+place: stitch
+	$(call stage,3_3_dplace,$(BUILD)/3_2_stitch.stamp flow/detail_place.tcl $(TIMING),openroad -version,$(OPENROAD) flow/detail_place.tcl)
+
+# Clock tree, routing and finishing stages
+-include flow/backend.mk
+-include checks/checks.mk
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Flow through global placement and scan stitching. It fails on a constraint
+# that matches nothing, an endpoint that no mode times, an illegal macro or a
+# supply pin off the grid.
+ci-flow: stitch
+	MODE=func  CHECK_DB=$(BUILD)/3_2_stitch.odb $(OPENROAD) flow/check_placed.tcl > $(BUILD)/check_func.log 2>&1 || { tail -5 $(BUILD)/check_func.log; exit 1; }
+	MODE=shift CHECK_DB=$(BUILD)/3_2_stitch.odb $(OPENROAD) flow/check_placed.tcl > $(BUILD)/check_shift.log 2>&1 || { tail -5 $(BUILD)/check_shift.log; exit 1; }
+	@untimed=$$(comm -12 <(sort $(BUILD)/check_func_endpoints.txt) <(sort $(BUILD)/check_shift_endpoints.txt)); \
+	if [ -n "$$untimed" ]; then echo "endpoints timed in no mode:"; echo "$$untimed"; exit 1; fi
+	@echo "ci-flow: constraints, macros and supplies clean"
+
+early: place
+	$(SIGNOFF) --early $(BUILD)/3_3_dplace.odb
+
+bench:
+	$(SIGNOFF) --only lock,design,bench
+
+# Bench at two lanes, from a copy of the RTL with the package edited
+bench-lanes2:
+	bash tb/run_bench.sh 2
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The verdict line is kept, since --only and --early end in PARTIAL with
+# exit 0 when every selected check passed.
+ci-signoff:
+	@mkdir -p $(BUILD)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants 2>&1 | tee $(BUILD)/ci_signoff.log
+	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/ci_signoff.log
+
+ci-early: stitch
+	$(SIGNOFF) --early $(BUILD)/3_2_stitch.odb 2>&1 | tee $(BUILD)/ci_early.log
+	@grep -q "^SIGNOFF PARTIAL" $(BUILD)/ci_early.log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,639 @@
+# ============================================================================
+# cts.tcl : clock tree, early macro clocks and timing repair
+# ============================================================================
+
+set build $::env(BUILD)
+
+set_thread_count 4
+
+read_db $build/3_3_dplace.odb
+source flow/corners.tcl
+source flow/constraints.tcl
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Clock tree queries
+# ============================================================================
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+proc is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# Clock pins below a net through buffers only: registers, macros and gates
+proc clock_loads {net} {
+  set loads [dict create register {} macro {} gate {}]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[is_buffer $inst]} {
+      dict for {kind pins} [clock_loads [[$inst findITerm X] getNet]] {
+        dict lappend loads $kind {*}$pins
+      }
+    } elseif {[is_gate $inst]} {
+      dict lappend loads gate $pin
+    } elseif {[[$inst getMaster] isBlock]} {
+      dict lappend loads macro $pin
+    } else {
+      dict lappend loads register $pin
+    }
+  }
+  return $loads
+}
+
+# Nets below a net whose subtree reaches registers alone
+proc register_branches {net} {
+  set loads [clock_loads $net]
+  if {![llength [dict get $loads macro]] && ![llength [dict get $loads gate]]} {
+    return [list $net]
+  }
+  set branches {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isOutputSignal] && [is_buffer $inst]} {
+      lappend branches {*}[register_branches [[$inst findITerm X] getNet]]
+    }
+  }
+  return $branches
+}
+
+# Clock port above a clock pin, through buffers and gates
+proc clock_of {pin} {
+  while {1} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set pin  [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+  }
+}
+
+proc sta_pin {pin} {
+  return [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+}
+
+# Late arrival of the rising clock at the slow corner, in ns
+proc late_arrival {pin} {
+  return [get_property [sta_pin $pin] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ============================================================================
+# Root clock gates
+# ============================================================================
+
+# The root gates are the gates on the clock port's net that clock other
+# gates. They move to the row nearest the clock pin, so that the three gated
+# trees start at the top of the tree.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set root_gates {}
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  if {[is_gate $inst] && [llength [dict get [clock_loads [[$inst findITerm GCLK] getNet]] gate]]} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] != 3} {
+  error "expected three root clock gates, found [llength $root_gates]"
+}
+
+set pin_box [$clock_port getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set nearest ""
+foreach row [$block getRows] {
+  set box      [$row getBBox]
+  set x        [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 10 * $dbu)}]
+  set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $x [$box yMin]]
+  }
+}
+lassign $nearest distance root_x root_y
+
+foreach gate $root_gates {
+  $gate setLocation $root_x $root_y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Liberty's fanout limit of 8 holds on the tree too. The dummy loads are left
+# out, because the tree builder finds no physical cell for them (CTS-0118).
+clock_tree_synthesis \
+  -buf_list                     sg13g2_buf_8 \
+  -root_buf                     sg13g2_buf_8 \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers     200 \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+
+# Nets of the clock trees, from the ports through buffers and gates
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isOutputSignal] && ([is_buffer $inst] || [is_gate $inst])} {
+      set output [$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]]
+      lappend nets {*}[tree_nets [$output getNet]]
+    }
+  }
+  return $nets
+}
+
+# The builder can leave a root buffer with 16 loads. Its loads are split
+# by position into groups of at most 8, each behind a buffer of its own.
+set split_count 0
+foreach clock {clk reg_clk} {
+  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend loads [list $pin $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads  [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    set driver [driver_of $net]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [mean [lmap load $group {lindex $load 1}]]
+      set y [mean [lmap load $group {lindex $load 2}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin $driver]] \
+        -load_pins [lmap load $group {sta_pin [lindex $load 0]}] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name clock_split_$split_count -net_name clock_split_net
+      incr split_count
+    }
+  }
+}
+puts "fanout split: $split_count buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Balance of the gated trees
+# ============================================================================
+
+# The tree builder leaves the gated trees up to 0.7 ns apart at the slow
+# corner, with the pixel path early and the accumulate path late. Buffers
+# at the head of a tree delay all of it, first at the root gates and then
+# at each branch that reaches registers alone.
+set delay_cell  sg13g2_buf_4
+set delay_step  0.10
+set delay_count 0
+
+# Mean late arrival of the registers below a net, gates included
+proc register_mean {net} {
+  set arrivals {}
+  set loads [clock_loads $net]
+  foreach pin [dict get $loads register] {
+    lappend arrivals [late_arrival $pin]
+  }
+  foreach pin [dict get $loads gate] {
+    set below [register_mean [[[$pin getInst] findITerm GCLK] getNet]]
+    if {$below ne ""} {
+      lappend arrivals $below
+    }
+  }
+  return [expr {[llength $arrivals] ? [mean $arrivals] : ""}]
+}
+
+# Buffers right after the driver of each net, enough to reach the target
+proc delay_nets {nets target} {
+  upvar delay_cell delay_cell delay_step delay_step delay_count delay_count dbu dbu
+  set changed 0
+  foreach net $nets {
+    set latency [register_mean $net]
+    if {$latency eq ""} {
+      continue
+    }
+    set count [expr {int(($target - $latency) / $delay_step)}]
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [sta_pin $driver]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_net
+      incr delay_count
+      incr changed
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $changed
+}
+
+# Root gates against the latest of them
+set root_nets [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]
+set target [tcl::mathfunc::max {*}[lmap net $root_nets {register_mean $net}]]
+puts "root gates: [delay_nets $root_nets $target] delay buffers"
+
+# Register branches of each clock against the latest tenth of its registers
+foreach clock {clk reg_clk} {
+  set heads [list [[$block findBTerm $clock] getNet]]
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+      lappend heads [[$inst findITerm GCLK] getNet]
+    }
+  }
+  set branches {}
+  set arrivals {}
+  foreach head $heads {
+    foreach branch [register_branches $head] {
+      lappend branches $branch
+      foreach pin [dict get [clock_loads $branch] register] {
+        lappend arrivals [late_arrival $pin]
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set target   [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+  for {set round 0} {$round < 3} {incr round} {
+    set added [delay_nets $branches $target]
+    puts "$clock round $round: $added delay buffers towards [format %.3f $target] ns"
+    if {!$added} {
+      break
+    }
+  }
+}
+
+# ============================================================================
+# Subtrees far from the mean
+# ============================================================================
+
+# A subtree whose registers all sit more than 0.2 ns from the mean of their
+# clock is moved as a whole. An early one gets delay buffers at its head. A
+# late one has its head hung on a net further up the same branch, the one
+# whose arrival best takes out the excess, where that net's driver has room
+# for one more load. A single register counts as a subtree of its own.
+proc register_latencies {net} {
+  upvar #0 latency latency
+  set values {}
+  foreach pin [dict get [clock_loads $net] register] {
+    lappend values [dict get $latency $pin]
+  }
+  return $values
+}
+
+proc outliers {net clock_mean} {
+  upvar #0 latency latency
+  set values [register_latencies $net]
+  if {[llength $values] && [tcl::mathfunc::min {*}$values] > $clock_mean + 0.2} {
+    return [list [list late net $net [expr {[mean $values] - $clock_mean}]]]
+  }
+  if {[llength $values] && [tcl::mathfunc::max {*}$values] < $clock_mean - 0.2} {
+    return [list [list early net $net [expr {$clock_mean - [mean $values]}]]]
+  }
+  set found {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[is_buffer $inst]} {
+      lappend found {*}[outliers [[$inst findITerm X] getNet] $clock_mean]
+    } elseif {[dict exists $latency $pin]} {
+      set value [dict get $latency $pin]
+      if {$value > $clock_mean + 0.2} {
+        lappend found [list late pin $pin [expr {$value - $clock_mean}]]
+      } elseif {$value < $clock_mean - 0.2} {
+        lappend found [list early pin $pin [expr {$clock_mean - $value}]]
+      }
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set delays {}
+  set moves  {}
+  foreach clock {clk reg_clk} {
+    set heads [list [[$block findBTerm $clock] getNet]]
+    foreach inst [$block getInsts] {
+      if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+        lappend heads [[$inst findITerm GCLK] getNet]
+      }
+    }
+    set latency [dict create]
+    set branches {}
+    foreach head $heads {
+      foreach branch [register_branches $head] {
+        lappend branches $branch
+        foreach pin [dict get [clock_loads $branch] register] {
+          dict set latency $pin [late_arrival $pin]
+        }
+      }
+    }
+    set clock_mean [mean [dict values $latency]]
+
+    # Decisions first, since the timing may not be asked between edits
+    set added [dict create]
+    foreach branch $branches {
+      foreach entry [outliers $branch $clock_mean] {
+        lassign $entry kind what item excess
+        if {$kind eq "early"} {
+          lappend delays [list $what $item [expr {int($excess / $delay_step + 0.5)}]]
+          continue
+        }
+        # The pin that moves: the register's own, or the input of the
+        # buffer that heads the subtree
+        set pin [expr {$what eq "pin" ? $item : [[[driver_of $item] getInst] findITerm A]}]
+        set now [late_arrival $pin]
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        set best ""
+        set net [$pin getNet]
+        while {1} {
+          set driver [driver_of $net]
+          if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            break
+          }
+          set net   [[[$driver getInst] findITerm A] getNet]
+          set above [driver_of $net]
+          set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+          if {$above eq "" || $loads >= 8} {
+            continue
+          }
+          lassign [[$above getInst] getLocation] x y
+          set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+          set gain   [expr {$now - [late_arrival $above] - 0.00025 * $length}]
+          set error  [expr {abs($gain - $excess)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net]
+          }
+        }
+        if {$best ne ""} {
+          lappend moves [list $pin [lindex $best 1]]
+          dict incr added [lindex $best 1]
+        }
+      }
+    }
+  }
+  if {![llength $delays] && ![llength $moves]} {
+    break
+  }
+
+  foreach entry $delays {
+    lassign $entry what item count
+    if {$what eq "pin"} {
+      set where [list -net [get_nets -of_objects [sta_pin $item]] -load_pins [sta_pin $item]]
+      set inst  [$item getInst]
+    } else {
+      set where [list -net [get_nets -of_objects [sta_pin [driver_of $item]]]]
+      set inst  [[driver_of $item] getInst]
+    }
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_cell {*}$where \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_delay_$delay_count -net_name clock_delay_net
+      incr delay_count
+    }
+  }
+  foreach entry $moves {
+    lassign $entry pin net
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "outliers round $round: [llength $delays] delayed, [llength $moves] moved up"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# Early macro clocks
+# ============================================================================
+
+# Every macro is clocked about 0.4 ns ahead of the registers, for the hold
+# of its inputs and for both read paths. Each macro gets a buffer of its
+# own, hung on the highest net of its branch that is still late enough, and
+# placed beside that net's driver so that the branch keeps its load.
+set flop_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && ![is_gate $inst] && [string match {*df*} [[$inst getMaster] getName]]
+      && [clock_of $pin] eq "clk"} {
+    lappend flop_pins $pin
+  }
+}
+set flop_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
+set macro_target [expr {$flop_mean - 0.40}]
+
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in {A_CLK B_CLK} && [$pin getNet] ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+
+  # Nets above the macro, up to its root gate
+  set ancestors {}
+  set net [[lindex $pins 0] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend ancestors $net
+  }
+
+  # Highest net whose driver output plus a buffer and the wire to the macro
+  # still lands at or after the target
+  set box     [[lindex $pins 0] getBBox]
+  set macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set chosen ""
+  foreach net $ancestors {
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] x y
+    set length   [expr {(abs($x - $macro_x) + abs($y - $macro_y)) / double($dbu)}]
+    set estimate [expr {[late_arrival $driver] + 0.12 + 0.00025 * $length}]
+    if {$estimate < $macro_target} {
+      break
+    }
+    set chosen $net
+  }
+  if {$chosen eq ""} {
+    continue
+  }
+
+  set driver [driver_of $chosen]
+  lassign [[$driver getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clock_$macro_count]
+  set output [odb::dbNet_create $block macro_clock_net_$macro_count]
+  $output setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm X] connect $output
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  puts "macro [$inst getName]: [llength $ancestors] nets above, hung on [$chosen getName]"
+  incr macro_count
+}
+
+# Long wires from the upper tree to the macros get repeaters
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The port budgets follow the tree, so the constraints are read again now
+# that it is built.
+set ::clock_tree_built 1
+source flow/constraints.tcl
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin 0.10 -repair_tns 100
+repair_timing -hold  -hold_margin  0.05
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $build/4_cts_legality.rpt
+global_connect
+
+write_db $build/4_cts.odb
+
+# ============================================================================
+# Report
+# ============================================================================
+
+estimate_parasitics -placement
+
+# Arrival of the rising clock at one corner, midway between early and late,
+# in ns
+proc corner_arrival {pin corner} {
+  set vertex [lindex [[sta_pin $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
+}
+
+sta::worst_slack_cmd max
+
+set report [open $build/4_cts.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+}
+
+puts $report ""
+puts $report "clock latency (ns)       registers: mean   min     max    macros: min     max     early by"
+set flop_pins {}
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && ![is_gate $inst] && [string match {*df*} [[$inst getMaster] getName]]} {
+    lappend flop_pins $pin
+  }
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getName] in {A_CLK B_CLK} && [$pin getNet] ne "NULL"} {
+        lappend macro_pins $pin
+      }
+    }
+  }
+}
+foreach clock {clk reg_clk} {
+  set flops [lmap pin $flop_pins {expr {[clock_of $pin] eq $clock ? $pin : [continue]}}]
+  foreach corner {slow fast} {
+    set times [lmap pin $flops {corner_arrival $pin $corner}]
+    set line [format "%-7s %-5s %9.3f %7.3f %7.3f" $clock $corner [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    if {$clock eq "clk"} {
+      set macro_times [lmap pin $macro_pins {corner_arrival $pin $corner}]
+      set lowest  [tcl::mathfunc::min {*}$macro_times]
+      set highest [tcl::mathfunc::max {*}$macro_times]
+      append line [format "        %7.3f %7.3f  %.3f to %.3f" $lowest $highest [expr {[mean $times] - $highest}] [expr {[mean $times] - $lowest}]]
+    }
+    puts $report $line
+  }
+}
+
+puts $report ""
+puts $report "macro clock pins at the slow corner (ns)"
+foreach pin $macro_pins {
+  puts $report [format "  %-55s %7.3f" [[$pin getInst] getName]/[[$pin getMTerm] getName] [corner_arrival $pin slow]]
+}
+puts $report ""
+set slews [lmap pin [concat $flop_pins $macro_pins] {get_property [sta_pin $pin] slew_max}]
+puts $report [format "worst clock pin slew at the slow corner: %.3f ns" [tcl::mathfunc::max {*}$slews]]
+foreach gate $root_gates {
+  lassign [$gate getLocation] x y
+  puts $report [format "root gate %-24s at %8.2f %8.2f um" [$gate getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts $report "fanout splits: $split_count, delay buffers: $delay_count, macro clock buffers: $macro_count"
+close $report
+
+report_clock_skew -digits 3 >> $build/4_cts.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/4_cts.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $build/4_cts.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $build/4_cts.rpt
+report_design_area >> $build/4_cts.rpt

@@ -1,0 +1,87 @@
+# ============================================================================
+# global_route.tcl : global routing, antenna repair and routed timing
+# ============================================================================
+
+set build $::env(BUILD)
+
+set_thread_count 4
+
+read_db $build/4_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+source flow/constraints.tcl
+
+# ============================================================================
+# Routing resources
+# ============================================================================
+
+# Signals stay on Metal2 to Metal5, with Metal1 for pin access alone. The
+# adjustments keep Metal2 clear for the detailed router.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+pin_access
+
+tee -file $build/5_1_grt_overflow.rpt [list global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/5_1_grt_congestion.rpt]
+
+# ============================================================================
+# Repair on routed parasitics
+# ============================================================================
+
+# Slew and capacitance first, then setup and hold. Each change is routed
+# again incrementally after legalisation.
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold  -hold_margin  0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_timing.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose -report_file_name $build/5_1_grt_legality.rpt
+global_connect
+check_antennas -report_file $build/5_1_grt_antennas.rpt
+
+write_db $build/5_1_grt.odb
+
+# ============================================================================
+# Report
+# ============================================================================
+
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+
+set report [open $build/5_1_grt.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+}
+close $report
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/5_1_grt.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $build/5_1_grt.rpt
+report_checks -path_delay min -group_path_count 10 -format end >> $build/5_1_grt.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $build/5_1_grt.rpt
+report_design_area >> $build/5_1_grt.rpt

@@ -1,0 +1,121 @@
+# ============================================================================
+# chert_roi.toml : sign-off configuration of the chert_roi block
+# ============================================================================
+
+include  = "signoff/chert_roi.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/chert_roi/1_synth.v"
+odb   = "build/chert_roi/6_final.odb"
+gds   = "build/chert_roi/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Port budgets outside the specification's
+# ============================================================================
+
+# Functional ports keep their functional budgets in scan shift
+[[timing.port]]
+name      = ["pix_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+driver    = "sg13g2_buf_2"
+load_ff   = 30.0
+
+[[timing.port]]
+name      = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_err", "reg_rdata*"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10.0
+
+# Scan ports, idle in func, a quarter of the 40 ns period in shift
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode each raw reset drives its own domain through the bypass of its synchroniser, and the tester holds it inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_port.request", "reg_port.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_port.payload_write", "reg_port.payload_addr", "reg_port.payload_wdata"]
+reason = "payload held in reg_clk flops from the start of a transfer, sampled by the core only through a clock gate enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_port.response_error", "reg_port.response_rdata"]
+reason = "response held in core flops before the acknowledge rises, sampled by the port only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "raw resets, asserted asynchronously and released through a two-flop synchroniser in each domain that they clear"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and the eight chains are stitched after global placement, so the ports only meet the chains in the layout"

@@ -259,6 +259,14 @@ module chert_roi_tb;
   int           gap_left           = 0;
   longint       beats_accepted     = 0;
 
+  // beat whose outcome an abort trial decides
+  bit           trial_open         = 1'b0;
+  bit           trial_resolved     = 1'b0;
+  bit           trial_ran          = 1'b0;
+  beat_t        trial_beat         = '0;
+  longint       trial_beat_cycle   = 0;
+  real          trial_beat_ns      = 0.0;
+
   result_t expected_results [$];
   int      expected_ids     [$];
   result_t received_results [$];
@@ -658,7 +666,13 @@ module chert_roi_tb;
     pix_sof = current_beat.sof;
     pix_eol = current_beat.eol;
     if (pix_ready && rst_n) begin
-      model_beat(pix_data, pix_sof, pix_eol, clk_cycle + 1, $realtime + clk_period_ns - clk_high_ns);
+      if (trial_open) begin
+        trial_beat = current_beat;
+        trial_beat_cycle = clk_cycle + 1;
+        trial_beat_ns = $realtime + clk_period_ns - clk_high_ns;
+      end else begin
+        model_beat(pix_data, pix_sof, pix_eol, clk_cycle + 1, $realtime + clk_period_ns - clk_high_ns);
+      end
       beats_accepted++;
       pending_beats--;
       current_valid = 1'b0;
@@ -683,6 +697,8 @@ module chert_roi_tb;
   bit      stall_open    = 1'b0;
   int      stall_edges   = 0;
   result_t stall_result  = '0;
+  bit      outputs_seen  = 1'b0;
+  result_t last_outputs  = '0;
 
   function automatic bit next_ready();
     case (ready_mode)
@@ -750,13 +766,23 @@ module chert_roi_tb;
   endfunction
 
   function automatic void watch_results();
+    result_t outputs;
+    outputs = '{res_sum, res_group, res_slot, res_last};
     if (!rst_n) begin
       if (res_valid)
         fail("res_valid high while rst_n is low");
       if (pix_ready)
         fail("pix_ready high while rst_n is low");
+      if (outputs != '0)
+        fail($sformatf("result outputs %h while rst_n is low, expected zero", outputs));
       stall_open = 1'b0;
     end
+
+    // held while res_valid is low
+    if (rst_n && outputs_seen && !res_valid && outputs != last_outputs)
+      fail($sformatf("result outputs changed from %h to %h with res_valid low", last_outputs, outputs));
+    outputs_seen = 1'b1;
+    last_outputs = outputs;
 
     // held result
     if (stall_open && rst_n && stall_edges == core_reset_edges) begin
@@ -2218,6 +2244,104 @@ module chert_roi_tb;
   // Test: arming
   // ==========================================================================
 
+  int  trials_ran       = 0;
+  int  trials_cancelled = 0;
+  real latest_ran       = -1.0e9;
+  real earliest_cancel  = 1.0e9;
+
+  // Group of the bank's site that covers a beat, -1 where that site does not exist
+  function automatic int covering_group(input int bank, input int bx, input int row);
+    int column;
+    int site_row;
+    column = (bx % 2 == bank % 2) ? bx : bx - 1;
+    site_row = ((row / 4) % 2 == bank / 2) ? row / 4 : row / 4 - 1;
+    if (column < 0 || site_row < 0)
+      return -1;
+    return (site_row / 2) * 8 + column / 2;
+  endfunction
+
+  // The model takes the trial's beat and ABORT in the order that the outcome shows
+  function automatic void resolve_trial(input bit ran);
+    trial_resolved = 1'b1;
+    trial_ran = ran;
+    if (!ran)
+      model_abort();
+    model_beat(trial_beat.data, trial_beat.sof, trial_beat.eol, trial_beat_cycle, trial_beat_ns);
+    if (ran)
+      model_abort();
+  endfunction
+
+  // A result during the trial shows that its image ran
+  always @(posedge res_valid)
+    if (trial_open && !trial_resolved)
+      resolve_trial(1'b1);
+
+  // The pix_sof beat of an armed 1 x 1 image is sent shift clk cycles after
+  // the ABORT starts, or before it when negative. The image must either run
+  // and be drained, or be cancelled and leave its slot untouched.
+  task automatic abort_trial(input int shift, input int slot);
+    bit          err;
+    bit          abandoned;
+    logic [31:0] rdata;
+    real         request_ns;
+    real         answer_ns;
+    real         place;
+    int          x0;
+    int          y0;
+    x0 = $urandom_range(15, 1);
+    y0 = $urandom_range(15, 4);
+
+    // known sums under the beat
+    for (int bank = 0; bank < 4; bank++)
+      reg_write(accum_address(bank, slot, covering_group(bank, x0, y0)), $urandom);
+    set_window(x0, 1, y0, 1);
+    arm(slot, 1'b1);
+
+    // beat and ABORT
+    trial_open = 1'b1;
+    trial_resolved = 1'b0;
+    fork
+      begin
+        wait_clk(shift < 0 ? -shift : 0);
+        reg_access(1'b1, ADDR_ABORT, $urandom, err, rdata, abandoned);
+        request_ns = host_start_ns;
+        answer_ns = $realtime;
+      end
+      begin
+        wait_clk(shift > 0 ? shift : 0);
+        push_beat({$urandom, $urandom}, 1'b1, 1'b1, 0);
+      end
+    join
+    wait_beats_sent();
+    wait_clk(40);
+    if (!trial_resolved)
+      resolve_trial(1'b0);
+    trial_open = 1'b0;
+
+    // outcome allowed for the beat's place
+    place = (trial_beat_ns - request_ns) / clk_period_ns;
+    if (err || abandoned)
+      fail($sformatf("abort trial %0d: ABORT refused or lost", shift));
+    if (trial_ran) begin
+      trials_ran++;
+      if (place > latest_ran)
+        latest_ran = place;
+      if (trial_beat_ns > answer_ns)
+        fail($sformatf("abort trial %0d: image ran from a beat taken after the ABORT answer", shift));
+    end else begin
+      trials_cancelled++;
+      if (place < earliest_cancel)
+        earliest_cancel = place;
+      if (trial_beat_ns < request_ns)
+        fail($sformatf("abort trial %0d: beat taken before the ABORT request was discarded", shift));
+    end
+
+    // drained to zero, or untouched
+    settle();
+    for (int bank = 0; bank < 4; bank++)
+      reg_check(accum_address(bank, slot, covering_group(bank, x0, y0)));
+  endtask
+
   task automatic test_arming();
     logic [31:0] data;
     wait_clear("arming");
@@ -2339,6 +2463,13 @@ module chert_roi_tb;
       reg_check(accum_address(check % 4, 3, $urandom_range(63)));
     run_image(0, 2, 0, 2, 3, 1'b1, PIXELS_RANDOM, 0, 0);
     settle();
+
+    // ABORT meeting the first beat, swept over the transfer
+    for (int pass = 0; pass < 4; pass++)
+      for (int shift = -2; shift <= 14; shift++)
+        abort_trial(shift, (shift + 2) % 4);
+    $display("arming: ABORT sweep, %0d images ran (beat up to %0.1f cycles after reg_req), %0d cancelled (beat from %0.1f cycles)",
+             trials_ran, latest_ran, trials_cancelled, earliest_cancel);
     check_status("arming end");
   endtask
 

@@ -119,3 +119,96 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the eight chains are stitched after global placement, so the ports only meet the chains in the layout"
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# Each entry damages a copy of the project or its build, and the check named
+# in command must then fail with the line given in says.
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+
+[[fault]]
+name    = "four_state_res_last_without_reset"
+patch   = "checks/faults/four_state_res_last.patch"
+command = "make check-four-state"
+says    = "samples of a control output were X or Z after reset"
+
+# ============================================================================
+# Clock gating
+# ============================================================================
+
+[[fault]]
+name    = "gated_flops_gate_bypassed"
+build   = "python3 checks/faults/bypass_clock_gate.py build/chert_roi/6_final.v $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+command = "make check-gated-flops"
+says    = "of flops behind a clock gate, target 90.00%"
+needs   = ["build/chert_roi/6_final.v"]
+
+# ============================================================================
+# Floorplan and scan rules
+# ============================================================================
+
+[[fault]]
+name    = "floorplan_table_macro_flipped"
+build   = "openroad -no_init -exit checks/faults/flip_table_macro.tcl"
+command = "make check-floorplan"
+says    = "FAIL table_2"
+needs   = ["build/chert_roi/3_3_dplace.odb", "build/chert_roi/1_synth.v"]
+
+[[fault]]
+name    = "floorplan_pixel_pin_moved"
+build   = "openroad -no_init -exit checks/faults/move_pixel_pin.tcl"
+command = "make check-floorplan"
+says    = "pix_valid (north, rule west)"
+needs   = ["build/chert_roi/3_3_dplace.odb", "build/chert_roi/1_synth.v"]
+
+# ============================================================================
+# TopMetal2
+# ============================================================================
+
+[[fault]]
+name    = "topmetal2_rectangle"
+build   = "$PYTHON_EXE checks/faults/add_topmetal2.py build/chert_roi/6_final.gds"
+command = "make check-no-topmetal2"
+says    = "FAIL no_topmetal2"
+needs   = ["build/chert_roi/6_final.gds"]
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+[[fault]]
+name    = "scan_chain_broken"
+build   = "python3 checks/faults/break_scan_chain.py build/chert_roi/6_final.v $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+command = "make check-scan-shift"
+says    = "scan flops outside chains"
+needs   = ["build/chert_roi/6_final.v"]
+
+[[fault]]
+name    = "scan_clock_gate_not_transparent"
+build   = "python3 checks/faults/gate_test_pin_low.py build/chert_roi/6_final.v $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+command = "make check-scan-shift"
+says    = "shifted -1 bits"
+needs   = ["build/chert_roi/6_final.v"]
+
+[[fault]]
+name    = "scan_memory_enable_unmasked"
+build   = "python3 checks/faults/unmask_memory_enable.py build/chert_roi/6_final.v"
+command = "make check-scan-shift"
+says    = "memory enable samples not low while scan_en was high"
+needs   = ["build/chert_roi/6_final.v"]
+
+# ============================================================================
+# Idle power
+# ============================================================================
+
+[[fault]]
+name    = "idle_power_load_activity"
+build   = "bash checks/faults/force_idle_activity.sh"
+command = "make check-idle-power"
+says    = "unarmed idle at"
+needs   = ["build/chert_roi/6_final.v", "build/chert_roi/6_final.odb", "build/chert_roi/6_final_slow.spef"]

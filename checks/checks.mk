@@ -1,0 +1,79 @@
+# ============================================================================
+# checks.mk : the project's own checks, included by the Makefile
+# ============================================================================
+
+CHECK_OUT  := build/checks
+PYTHON_EXE ?= python3
+
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+TYPICAL_LIBS := --liberty $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                --liberty $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+                --liberty $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_ODB     := $(BUILD)/6_final.odb
+
+# The flow extracts one process corner and writes it under each timing
+# corner's name, so the slow file holds the wires for the typical corner too.
+FINAL_SPEF := $(BUILD)/6_final_slow.spef
+
+.PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
+        check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power
+
+checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power
+
+# ============================================================================
+# RTL
+# ============================================================================
+
+check-four-state:
+	CHECK_OUT=$(CHECK_OUT) bash checks/four_state.sh
+
+# ============================================================================
+# Netlists
+# ============================================================================
+
+check-gated-flops-synth: synth
+	python3 checks/gated_flops.py $(BUILD)/1_synth.v $(TYPICAL_LIBS)
+
+check-gated-flops: finish
+	python3 checks/gated_flops.py $(FINAL_NETLIST) $(TYPICAL_LIBS)
+
+check-scan-shift: finish
+	NETLIST=$(FINAL_NETLIST) STITCH_REPORT=$(BUILD)/3_2_stitch.rpt CHECK_OUT=$(CHECK_OUT) bash checks/scan_shift.sh
+
+# ============================================================================
+# Placed database
+# ============================================================================
+
+# Detailed placement, with every item judged
+check-floorplan: place
+	PLACED_ODB=$(BUILD)/3_3_dplace.odb SYNTH_NETLIST=$(BUILD)/1_synth.v \
+	CHECK_LIBERTY=$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  $(OPENROAD) checks/floorplan_check.tcl
+
+# Global placement with stitched chains, for CI
+check-floorplan-global: stitch
+	PLACED_ODB=$(BUILD)/3_2_stitch.odb SYNTH_NETLIST=$(BUILD)/1_synth.v PLACEMENT=global \
+	CHECK_LIBERTY=$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  $(OPENROAD) checks/floorplan_check.tcl
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+check-no-topmetal2: gds
+	$(PYTHON_EXE) checks/no_topmetal2.py $(BUILD)/6_final.gds
+
+# ============================================================================
+# Power
+# ============================================================================
+
+idle-power-activity: finish
+	ACTIVITY_ONLY=1 NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
+	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh
+
+check-idle-power: finish
+	NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
+	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh

@@ -15,7 +15,7 @@ SIGNOFF  := signoff run signoff/chert_roi.toml
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
 
-.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 ci-signoff ci-early clean
+.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 signoff ci-signoff ci-early clean
 
 # ============================================================================
 # Stages
@@ -86,6 +86,14 @@ bench:
 # Bench at two lanes, from a copy of the RTL with the package edited
 bench-lanes2:
 	bash tb/run_bench.sh 2
+
+# Full rebuild to GDS, then the whole sign-off and the project's own checks.
+# Both run to the end, and the target fails if either failed.
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

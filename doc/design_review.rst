@@ -78,10 +78,10 @@ m11   Idle power measured only unarmed misses the usual   minor     The pixel-pa
       ``pix_sof``.                                                  unarmed.
 m12   The bound of 16 cycles from beat to accumulator     minor     The bound is stated in the pipeline section of  none, text only
       update was missing from the timing budget.                    the specification.
-S1    ``rst_n`` falls as a ``reg_clk`` edge samples the   serious   The flag passes two further ``reg_clk`` flops   ``test=resets``
+S1    ``rst_n`` falls as a ``reg_clk`` edge samples the   serious   The flag passes two further ``reg_clk`` flops   sign-off crossings check
       core-reset flag, which steers the port logic                  that only ``reg_rst_n`` resets, and only their
-      directly. Some flops take the new level and others            output steers the port. The minimum ``rst_n``
-      the old, and a transfer can be answered twice or              length covers these edges.
+      directly. Some flops take the new level and others            output steers the port. The minimum ``rst_n``   (structure); ``test=resets``
+      the old, and a transfer can be answered twice or              length covers these edges.                      (function, without delays)
       with a mixed answer.
 S2    ``rst_n`` falls during a table access and changes   serious   None in hardware. The tables are undefined      ``test=resets``
       the macro's address or enable close to its clock              after a core reset, and the host reloads them

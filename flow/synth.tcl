@@ -140,7 +140,10 @@ close $report
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-splitnets -ports
+
+# Internal buses are split, ports stay whole, so that the netlists written
+# from the database keep the RTL's vector ports
+splitnets
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
 tee -o $build/1_synth_check.txt check -assert -mapped

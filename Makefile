@@ -15,7 +15,7 @@ SIGNOFF  := signoff run signoff/chert_roi.toml
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
 
-.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 signoff ci-signoff ci-early clean
+.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 picture-place signoff ci-signoff ci-early clean
 
 # ============================================================================
 # Stages
@@ -86,6 +86,18 @@ bench:
 # Bench at two lanes, from a copy of the RTL with the package edited
 bench-lanes2:
 	bash tb/run_bench.sh 2
+
+# Placement picture for the run records, from the placed DEF and the LEFs
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+picture-place: place
+	echo "read_db $(BUILD)/3_3_dplace.odb; write_def $(BUILD)/3_3_dplace.def" > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_3_dplace.def $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  runs/placement.png $(PICTURE_LEFS)
 
 # Full rebuild to GDS, then the whole sign-off and the project's own checks.
 # Both run to the end, and the target fails if either failed.

@@ -16,17 +16,19 @@ the clock tree is built, and routing is the open work (see below).
 
 ## Targets against measured results
 
-The figures come from commit `d5b750c` unless the row says otherwise. The
-testbench figures are from `signoff run --only lock,design,bench`, the
-placement figures from `make place` (run R1 in `runs/runs.rst`).
+The figures come from commit `d5b750c`. The testbench figures are from
+`signoff run --only lock,design,bench,coverage,mutants`, the placement and
+clock-tree figures from `make place` and `make cts` (runs R1 and B3 in
+`runs/runs.rst`), the gating and idle-power figures from the own checks in
+`checks/`.
 
 | target                                   | required                          | measured                                   | state  |
 |------------------------------------------|-----------------------------------|--------------------------------------------|--------|
-| setup at slow (1.08 V, 125 C), 5% OCV    | 106 MHz (9.433 ns)                | +0.619 ns placed, ideal clocks; +0.551 ns after the clock tree (estimate) | open, not routed |
-| hold at slow and fast                    | met                               | +0.047 ns slow, +0.035 ns fast after the clock tree (estimate) | open, not routed |
+| setup at slow (1.08 V, 125 C), 5% OCV    | 106 MHz (9.433 ns)                | +0.619 ns placed (run R1); +0.551 ns after the clock tree (run B3, estimated parasitics) | open, not routed |
+| hold at slow and fast                    | met                               | +0.047 ns slow, +0.035 ns fast after the clock tree (run B3, estimated parasitics) | open, not routed |
 | starting utilization                     | 53%                               | 52.86% (core 2431.68 x 1523.34 um)         | met    |
 | static IR drop                           | at most 3% on each rail           | not measured                               | open   |
-| idle standard-cell power                 | at most 15% of full load          | 5.5% unarmed and armed, clock-tree netlist without parasitics (estimate) | open   |
+| idle standard-cell power                 | at most 15% of full load          | 5.5% unarmed and armed, on the clock-tree netlist of run B1 without parasitics (estimate) | open   |
 | flops behind clock gates                 | at least 90%                      | 95.81% (3,268 of 3,411)                    | met    |
 | sums against the reference model         | bit-exact                         | ten bench runs pass, four model cases equal | met   |
 | first sum after an image's last beat     | at most 20 cycles                 | 13                                         | met    |

@@ -36,7 +36,7 @@ proc driver_of {net} {
   return ""
 }
 
-# Clock pins below a net through buffers only: registers, macros and gates
+# Registers, macros and gates below a net
 proc clock_loads {net} {
   set loads [dict create register {} macro {} gate {}]
   foreach pin [$net getITerms] {
@@ -59,7 +59,7 @@ proc clock_loads {net} {
   return $loads
 }
 
-# Nets below a net whose subtree reaches registers alone
+# Register-only branches below a net
 proc register_branches {net} {
   set loads [clock_loads $net]
   if {![llength [dict get $loads macro]] && ![llength [dict get $loads gate]]} {
@@ -75,7 +75,7 @@ proc register_branches {net} {
   return $branches
 }
 
-# Clock port above a clock pin, through buffers and gates
+# Clock port above a pin
 proc clock_of {pin} {
   while {1} {
     set net [$pin getNet]
@@ -98,7 +98,7 @@ proc sta_pin {pin} {
   return [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
 
-# Late arrival of the rising clock at the slow corner, in ns
+# Late rising arrival at slow, ns
 proc late_arrival {pin} {
   return [get_property [sta_pin $pin] arrival_max_rise]
 }
@@ -112,8 +112,10 @@ proc mean {values} {
 # ============================================================================
 
 # The root gates are the gates on the clock port's net that clock other
-# gates. They move to the row nearest the clock pin, so that the three gated
-# trees start at the top of the tree.
+# gates. The tree builder moves every clock gate to the middle of its own
+# output net, wherever it stood, so the root gates are not placed by hand.
+# Each one becomes the first sink of its branch, and the report gives its
+# place and clock arrival.
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 set root_gates {}
@@ -126,26 +128,6 @@ foreach pin [$clock_net getITerms] {
 if {[llength $root_gates] != 3} {
   error "expected three root clock gates, found [llength $root_gates]"
 }
-
-set pin_box [$clock_port getBBox]
-set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set nearest ""
-foreach row [$block getRows] {
-  set box      [$row getBBox]
-  set x        [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 10 * $dbu)}]
-  set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
-  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-    set nearest [list $distance $x [$box yMin]]
-  }
-}
-lassign $nearest distance root_x root_y
-
-foreach gate $root_gates {
-  $gate setLocation $root_x $root_y
-  $gate setPlacementStatus PLACED
-}
-detailed_placement
 
 # ============================================================================
 # Clock tree
@@ -165,7 +147,7 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 
-# Nets of the clock trees, from the ports through buffers and gates
+# Nets of a clock tree
 proc tree_nets {net} {
   set nets [list $net]
   foreach pin [$net getITerms] {
@@ -211,6 +193,80 @@ foreach clock {clk reg_clk} {
 }
 puts "fanout split: $split_count buffers"
 detailed_placement
+
+# Nets below a net through buffers only
+proc branch_nets {net} {
+  set nets [list $net]
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal] && [is_buffer [$pin getInst]]} {
+      lappend nets {*}[branch_nets [[[$pin getInst] findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / 1000.0}]
+}
+
+# The builder's clusters can take in a register up to 1 mm from its leaf
+# buffer, whose slew then breaks 150 ps. Such a register moves to the
+# nearest leaf of the same gated tree that has room for it.
+set moved 0
+foreach clock {clk reg_clk} {
+  set heads [list [[$block findBTerm $clock] getNet]]
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+      lappend heads [[$inst findITerm GCLK] getNet]
+    }
+  }
+  foreach head $heads {
+    set leaves {}
+    foreach net [branch_nets $head] {
+      set driver [driver_of $net]
+      if {$driver ne "" && [is_buffer [$driver getInst]] && [llength [dict get [clock_loads $net] register]]} {
+        lappend leaves $net
+      }
+    }
+    set room [dict create]
+    foreach leaf $leaves {
+      dict set room $leaf [expr {9 - [llength [$leaf getITerms]]}]
+    }
+    foreach leaf $leaves {
+      set driver [[driver_of $leaf] getInst]
+      foreach pin [$leaf getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] || [is_buffer $inst] || [is_gate $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set far [distance $inst $driver]
+        if {$far <= 120} {
+          continue
+        }
+        set best ""
+        foreach other $leaves {
+          if {$other eq $leaf || [dict get $room $other] <= 0} {
+            continue
+          }
+          set near [distance $inst [[driver_of $other] getInst]]
+          if {$near < $far / 2 && ($best eq "" || $near < [lindex $best 0])} {
+            set best [list $near $other]
+          }
+        }
+        if {$best ne ""} {
+          $pin disconnect
+          $pin connect [lindex $best 1]
+          dict incr room [lindex $best 1] -1
+          dict incr room $leaf
+          incr moved
+        }
+      }
+    }
+  }
+}
+puts "far registers moved to nearer leaves: $moved"
 estimate_parasitics -placement
 
 # ============================================================================
@@ -225,7 +281,7 @@ set delay_cell  sg13g2_buf_4
 set delay_step  0.10
 set delay_count 0
 
-# Mean late arrival of the registers below a net, gates included
+# Mean register latency below a net
 proc register_mean {net} {
   set arrivals {}
   set loads [clock_loads $net]
@@ -241,7 +297,7 @@ proc register_mean {net} {
   return [expr {[llength $arrivals] ? [mean $arrivals] : ""}]
 }
 
-# Buffers right after the driver of each net, enough to reach the target
+# Delay buffers at net heads
 proc delay_nets {nets target} {
   upvar delay_cell delay_cell delay_step delay_step delay_count delay_count dbu dbu
   set changed 0
@@ -271,7 +327,7 @@ set root_nets [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]
 set target [tcl::mathfunc::max {*}[lmap net $root_nets {register_mean $net}]]
 puts "root gates: [delay_nets $root_nets $target] delay buffers"
 
-# Register branches of each clock against the latest tenth of its registers
+# Branches against the 90th percentile
 foreach clock {clk reg_clk} {
   set heads [list [[$block findBTerm $clock] getNet]]
   foreach inst [$block getInsts] {
@@ -369,7 +425,8 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set clock_mean [mean [dict values $latency]]
 
-    # Decisions first, since the timing may not be asked between edits
+    # Timing may not be asked between odb edits, so every decision is
+    # taken before the first edit.
     set added [dict create]
     foreach branch $branches {
       foreach entry [outliers $branch $clock_mean] {
@@ -378,8 +435,7 @@ for {set round 0} {$round < 2} {incr round} {
           lappend delays [list $what $item [expr {int($excess / $delay_step + 0.5)}]]
           continue
         }
-        # The pin that moves: the register's own, or the input of the
-        # buffer that heads the subtree
+        # Pin to move
         set pin [expr {$what eq "pin" ? $item : [[[driver_of $item] getInst] findITerm A]}]
         set now [late_arrival $pin]
         lassign [[$pin getInst] getLocation] pin_x pin_y
@@ -398,6 +454,9 @@ for {set round 0} {$round < 2} {incr round} {
           }
           lassign [[$above getInst] getLocation] x y
           set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+          if {$length > 150} {
+            continue
+          }
           set gain   [expr {$now - [late_arrival $above] - 0.00025 * $length}]
           set error  [expr {abs($gain - $excess)}]
           if {$best eq "" || $error < [lindex $best 0]} {
@@ -473,7 +532,7 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Nets above the macro, up to its root gate
+  # Nets above the macro
   set ancestors {}
   set net [[lindex $pins 0] getNet]
   while {1} {
@@ -485,8 +544,7 @@ foreach inst [$block getInsts] {
     lappend ancestors $net
   }
 
-  # Highest net whose driver output plus a buffer and the wire to the macro
-  # still lands at or after the target
+  # Highest net late enough
   set box     [[lindex $pins 0] getBBox]
   set macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -522,7 +580,7 @@ foreach inst [$block getInsts] {
   incr macro_count
 }
 
-# Long wires from the upper tree to the macros get repeaters
+# Repeaters on long macro branches
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -538,10 +596,12 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 estimate_parasitics -placement
 
+# Repair at both corners
 repair_design
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05
 
+# Legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build/4_cts_legality.rpt
@@ -555,8 +615,7 @@ write_db $build/4_cts.odb
 
 estimate_parasitics -placement
 
-# Arrival of the rising clock at one corner, midway between early and late,
-# in ns
+# Mid arrival at one corner, ns
 proc corner_arrival {pin corner} {
   set vertex [lindex [[sta_pin $pin] vertices] 0]
   set times {}
@@ -575,6 +634,7 @@ proc corner_arrival {pin corner} {
 
 sta::worst_slack_cmd max
 
+# Slack per corner
 set report [open $build/4_cts.rpt w]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -583,8 +643,9 @@ foreach corner {slow fast} {
     [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
 }
 
+# Latency and skew
 puts $report ""
-puts $report "clock latency (ns)       registers: mean   min     max    macros: min     max     early by"
+puts $report "latency (ns)   registers:   mean     min     max    skew   macros:   min     max   early by"
 set flop_pins {}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
@@ -606,12 +667,14 @@ foreach clock {clk reg_clk} {
   set flops [lmap pin $flop_pins {expr {[clock_of $pin] eq $clock ? $pin : [continue]}}]
   foreach corner {slow fast} {
     set times [lmap pin $flops {corner_arrival $pin $corner}]
-    set line [format "%-7s %-5s %9.3f %7.3f %7.3f" $clock $corner [mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    set lowest  [tcl::mathfunc::min {*}$times]
+    set highest [tcl::mathfunc::max {*}$times]
+    set line [format "%-7s %-5s %16.3f %7.3f %7.3f %7.3f" $clock $corner [mean $times] $lowest $highest [expr {$highest - $lowest}]]
     if {$clock eq "clk"} {
       set macro_times [lmap pin $macro_pins {corner_arrival $pin $corner}]
       set lowest  [tcl::mathfunc::min {*}$macro_times]
       set highest [tcl::mathfunc::max {*}$macro_times]
-      append line [format "        %7.3f %7.3f  %.3f to %.3f" $lowest $highest [expr {[mean $times] - $highest}] [expr {[mean $times] - $lowest}]]
+      append line [format " %15.3f %7.3f   %.3f to %.3f" $lowest $highest [expr {[mean $times] - $highest}] [expr {[mean $times] - $lowest}]]
     }
     puts $report $line
   }
@@ -627,12 +690,12 @@ set slews [lmap pin [concat $flop_pins $macro_pins] {get_property [sta_pin $pin]
 puts $report [format "worst clock pin slew at the slow corner: %.3f ns" [tcl::mathfunc::max {*}$slews]]
 foreach gate $root_gates {
   lassign [$gate getLocation] x y
-  puts $report [format "root gate %-24s at %8.2f %8.2f um" [$gate getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts $report [format "root gate %-24s at %8.2f %8.2f um, clock at %.3f ns slow" [$gate getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [corner_arrival [$gate findITerm CLK] slow]]
 }
 puts $report "fanout splits: $split_count, delay buffers: $delay_count, macro clock buffers: $macro_count"
 close $report
 
-report_clock_skew -digits 3 >> $build/4_cts.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/4_cts.rpt
 report_checks -path_delay max -group_path_count 10 -format end >> $build/4_cts.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build/4_cts.rpt

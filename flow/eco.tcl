@@ -15,10 +15,10 @@ set block [ord::get_db_block]
 
 # Routing resources as the global route stage set them
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
 
 # ============================================================================
 # Parasitics
@@ -40,6 +40,7 @@ foreach corner {slow fast} {
 
 remove_fillers
 
+# Cells and pin counts
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -67,6 +68,7 @@ if {[info exists ::env(ECO_HOLD_PINS)]} {
   }
 }
 
+# Repair at both corners
 repair_design
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05

@@ -54,6 +54,7 @@ foreach corner {slow fast} {
 }
 sta::worst_slack_cmd max
 
+# Slack per corner
 set report [open $build/6_final.rpt w]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -63,6 +64,7 @@ foreach corner {slow fast} {
 }
 close $report
 
+# Limits and worst paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/6_final.rpt
 report_checks -path_delay max -group_path_count 10 -format end >> $build/6_final.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build/6_final.rpt

@@ -16,12 +16,14 @@ source flow/constraints.tcl
 # ============================================================================
 
 # Signals stay on Metal2 to Metal5, with Metal1 for pin access alone. The
-# adjustments keep Metal2 clear for the detailed router.
+# adjustments are below the usual 0.65, 0.5 and 0.15, because the passage
+# between table macro 3 and the accumulator column overflowed with those
+# once the clock tree was in.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.10
 
 # ============================================================================
 # Global route
@@ -29,27 +31,34 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 pin_access
 
-tee -file $build/5_1_grt_overflow.rpt [list global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/5_1_grt_congestion.rpt]
+# Overflow stops the flow, with the database kept for a look
+set routed [catch {
+  tee -file $build/5_1_grt_overflow.rpt [list global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $build/5_1_grt_congestion.rpt]
+} message]
+if {$routed} {
+  write_db $build/5_1_grt_failed.odb
+  error "global routing left overflow, see $build/5_1_grt_congestion.rpt: $message"
+}
 
 # ============================================================================
 # Repair on routed parasitics
 # ============================================================================
 
-# Slew and capacitance first, then setup and hold. Each change is routed
-# again incrementally after legalisation.
 estimate_parasitics -global_routing
 
-global_route -start_incremental
+# Slew and capacitance
 repair_design
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 
-global_route -start_incremental
+# Setup and hold
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_timing.rpt
 
@@ -71,6 +80,7 @@ write_db $build/5_1_grt.odb
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
 
+# Slack per corner
 set report [open $build/5_1_grt.rpt w]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -78,8 +88,21 @@ foreach corner {slow fast} {
     [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
     [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
 }
+
+# Overflow markers of each pass, none when the router wrote no file
+foreach pass {congestion congestion_design congestion_timing} {
+  set file    $build/5_1_grt_$pass.rpt
+  set markers 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+  }
+  puts $report [format "%-20s %6d overflow markers" $pass $markers]
+}
 close $report
 
+# Limits and worst paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/5_1_grt.rpt
 report_checks -path_delay max -group_path_count 10 -format end >> $build/5_1_grt.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $build/5_1_grt.rpt

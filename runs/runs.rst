@@ -20,7 +20,7 @@ R1      4d7c262   detailed place   +0.619    0         -0.398     0         n/a 
 S3      scratch   detailed place   +0.643    0         not kept   918       n/a    not kept     synthesis_lanes.rst
 B1      scratch   global route     +0.572    0         -0.804     177       n/a    621,706      clock_tree_route.rst
 B2      scratch   global route     +0.551    0         -0.213     0         n/a    not kept     clock_tree_route.rst
-B3      d5b750c   clock tree       +0.551    0         +0.035     n/a       n/a    621,421      clock_tree_route.rst
+B3      f699bb9   clock tree       +0.551    0         +0.035     n/a       n/a    621,421      clock_tree_route.rst
 ======  ========  ===============  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1 and B2 ran from scratch copies of the scripts, so they have no

@@ -16,7 +16,8 @@ the clock tree is built, and routing is the open work (see below).
 
 ## Targets against measured results
 
-The figures come from commit `d5b750c`. The testbench figures are from
+The figures come from commit `f699bb9`, whose RTL and placement equal those
+of `d5b750c`. The testbench figures are from
 `signoff run --only lock,design,bench,coverage,mutants`, the placement and
 clock-tree figures from `make place` and `make cts` (runs R1 and B3 in
 `runs/runs.rst`), the gating and idle-power figures from the own checks in

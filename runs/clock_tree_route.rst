@@ -8,7 +8,8 @@ Runs B1 and B2: clock tree and global route
 
 Both runs start from the placement of run R1 (``make place``). B1 and B2
 ran on a copy of the database in a scratch folder, and run B3 repeats B2's
-clock tree through ``make cts`` on the placement of commit ``d5b750c``,
+clock tree through ``make cts`` at commit ``f699bb9``, on the placement of
+commit ``d5b750c``,
 which differs from R1 only in the netlist's vector ports. B3's figures equal
 B2's to the picosecond.
 

@@ -33,8 +33,7 @@ pin_access
 
 # Overflow stops the flow, with the database kept for a look
 set routed [catch {
-  tee -file $build/5_1_grt_overflow.rpt [list global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $build/5_1_grt_congestion.rpt]
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $build/5_1_grt_congestion.rpt
 } message]
 if {$routed} {
   write_db $build/5_1_grt_failed.odb
@@ -45,22 +44,28 @@ if {$routed} {
 # Repair on routed parasitics
 # ============================================================================
 
-estimate_parasitics -global_routing
+# The routed parasitics are frozen into a SPEF for the repair, because
+# incremental routing after every hold buffer took hours on this block. The
+# new nets are short and carry their pin loads alone until the second route.
+estimate_parasitics -global_routing -spef_file $build/5_1_grt_estimate.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_1_grt_estimate_$corner.spef
+}
 
-# Slew and capacitance
+# Slew, capacitance, setup and hold
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_design.rpt
-
-estimate_parasitics -global_routing
-
-# Setup and hold
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_timing.rpt
+
+# Second route with the repairs in place
+set routed [catch {
+  global_route -congestion_iterations 30 -verbose -congestion_report_file $build/5_1_grt_congestion_repaired.rpt
+} message]
+if {$routed} {
+  write_db $build/5_1_grt_failed.odb
+  error "global routing after repair left overflow: $message"
+}
 
 # ============================================================================
 # Antennas
@@ -90,7 +95,7 @@ foreach corner {slow fast} {
 }
 
 # Overflow markers of each pass, none when the router wrote no file
-foreach pass {congestion congestion_design congestion_timing} {
+foreach pass {congestion congestion_repaired} {
   set file    $build/5_1_grt_$pass.rpt
   set markers 0
   if {[file exists $file]} {

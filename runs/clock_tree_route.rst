@@ -76,6 +76,16 @@ repair ran inside the incremental routing window and had not finished after
 30 minutes, so repair now runs before it, as in the stock flow. B2, with the
 tree's register moves, starts repair at -0.213 ns on 171 endpoints.
 
+The repair inside incremental routing still had not finished after 40
+minutes, because each hold buffer reroutes its congested neighbourhood. The
+script now writes the routed estimate to a SPEF, repairs on those frozen
+parasitics, and routes once more. The SPEF reproduces the estimate (worst
+hold -0.5612 ns estimated, -0.5608 ns from the SPEF, on B1's routes). In B2
+the first route had no overflow (18.17% usage), setup repair ended at
++0.077 ns, and hold repair started at -0.231 ns on 200 endpoints. The run
+was still repairing hold when this record was written, so the second route
+and its figures are not known.
+
 Open
 ====
 

@@ -596,7 +596,10 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 estimate_parasitics -placement
 
-# Repair at both corners
+# Repair at both corners. Liberty allows 2.5 ns of slew, which let weak
+# gates drive 1.4 mm read-back wires that missed setup by 1 ns once
+# extracted, so the repair works to 0.75 ns in the flow alone.
+set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
 repair_timing -hold  -hold_margin  0.05

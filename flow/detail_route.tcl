@@ -4,7 +4,9 @@
 
 set build $::env(BUILD)
 
-set_thread_count 4
+# Eight threads here alone, since this stage is most of the run. The count
+# is fixed, because the router's result depends on it.
+set_thread_count 8
 
 read_db $build/5_1_grt.odb
 

@@ -7,6 +7,7 @@ set build $::env(BUILD)
 set_thread_count 4
 
 read_db $build/6_final.odb
+remove_fillers
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
@@ -15,8 +16,8 @@ set block [ord::get_db_block]
 
 # Routing resources as the global route stage set them
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
@@ -30,6 +31,8 @@ set spef_pattern $build/6_final_%s.spef
 if {[info exists ::env(ECO_SPEF)]} {
   set spef_pattern $::env(ECO_SPEF)
 }
+# Placed wires for the new nets, the extraction for every other
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [format $spef_pattern $corner]
 }
@@ -37,8 +40,6 @@ foreach corner {slow fast} {
 # ============================================================================
 # Netlist before the edits
 # ============================================================================
-
-remove_fillers
 
 # Cells and pin counts
 set before_cells [dict create]

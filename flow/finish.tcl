@@ -32,11 +32,9 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 # Parasitics
 # ============================================================================
 
-# The platform's rules hold one process corner, so each timing corner takes
-# the same extracted wires and differs by its Liberty alone.
-foreach corner {slow fast} {
-  define_process_corner -ext_model_index 0 $corner
-}
+# The platform's rules hold one process corner, so both timing corners take
+# the same extracted wires and differ by their Liberty alone.
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow fast} {
   write_spef $build/6_final_$corner.spef

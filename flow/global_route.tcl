@@ -11,17 +11,21 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
+# Slew target of the repair, as at the clock tree
+set_max_transition 0.75 [current_design]
+
 # ============================================================================
 # Routing resources
 # ============================================================================
 
 # Signals stay on Metal2 to Metal5, with Metal1 for pin access alone. The
-# adjustments are below the usual 0.65, 0.5 and 0.15, because the passage
-# between table macro 3 and the accumulator column overflowed with those
-# once the clock tree was in.
+# adjustments are below the usual 0.65, 0.5 and 0.15. With those, the
+# passage between table macro 3 and the accumulator column overflowed once
+# the clock tree was in, and at 0.55 and 0.40 the register-port nets still
+# went round it, up to five times their placed length.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 
@@ -44,27 +48,35 @@ if {$routed} {
 # Repair on routed parasitics
 # ============================================================================
 
-# The routed parasitics are frozen into a SPEF for the repair, because
-# incremental routing after every hold buffer took hours on this block. The
-# new nets are short and carry their pin loads alone until the second route.
-estimate_parasitics -global_routing -spef_file $build/5_1_grt_estimate.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_1_grt_estimate_$corner.spef
-}
+# The routed parasitics are frozen into a SPEF for each repair. With the
+# router as the source, every hold buffer rerouted its neighbourhood and the
+# repair took hours. The placement estimate is set first, so that the new
+# nets get placed wires while every routed net keeps its SPEF. Only the
+# changed nets are routed again, since a full route moved the long
+# register-port nets and undid the repair. The second round mends what the
+# first one's routes changed.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing -spef_file $build/5_1_grt_estimate.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_1_grt_estimate_$corner.spef
+  }
 
-# Slew, capacitance, setup and hold
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold  -hold_margin  0.05
-detailed_placement
+  global_route -start_incremental
 
-# Second route with the repairs in place
-set routed [catch {
-  global_route -congestion_iterations 30 -verbose -congestion_report_file $build/5_1_grt_congestion_repaired.rpt
-} message]
-if {$routed} {
-  write_db $build/5_1_grt_failed.odb
-  error "global routing after repair left overflow: $message"
+  # Slew, capacitance, setup and hold
+  repair_design -slew_margin 40 -cap_margin 20
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100
+  repair_timing -hold  -hold_margin  0.10
+  detailed_placement
+
+  set routed [catch {
+    global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_$round.rpt
+  } message]
+  if {$routed} {
+    write_db $build/5_1_grt_failed.odb
+    error "global routing after repair round $round left overflow: $message"
+  }
 }
 
 # ============================================================================
@@ -95,7 +107,7 @@ foreach corner {slow fast} {
 }
 
 # Overflow markers of each pass, none when the router wrote no file
-foreach pass {congestion congestion_repaired} {
+foreach pass {congestion congestion_1 congestion_2} {
   set file    $build/5_1_grt_$pass.rpt
   set markers 0
   if {[file exists $file]} {

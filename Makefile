@@ -100,10 +100,13 @@ picture-place: place
 	  runs/placement.png $(PICTURE_LEFS)
 
 # Full rebuild to GDS, then the whole sign-off and the project's own checks.
-# Both run to the end, and the target fails if either failed.
+# Both run to the end, and the target fails if either failed. A release run
+# gives SIGNOFF_FLAGS=--record to write runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -19,15 +19,15 @@ route: cts
 	$(call stage,5_1_grt,$(BUILD)/4_cts.stamp flow/global_route.tcl $(TIMING),openroad -version,$(OPENROAD) flow/global_route.tcl)
 	$(call stage,5_2_route,$(BUILD)/5_1_grt.stamp flow/detail_route.tcl,openroad -version,$(OPENROAD) flow/detail_route.tcl)
 
-finish: route
-	$(call stage,6_final,$(BUILD)/5_2_route.stamp flow/finish.tcl $(TIMING),openroad -version,$(OPENROAD) flow/finish.tcl)
+# Repairs what detailed routing left at either corner, or passes through
+eco: route
+	$(call stage,5_3_eco,$(BUILD)/5_2_route.stamp flow/eco_extract.tcl flow/eco.tcl $(wildcard flow/eco_hold_pins.txt) $(TIMING),openroad -version,{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; })
+
+finish: eco
+	$(call stage,6_final,$(BUILD)/5_3_eco.stamp flow/finish.tcl $(TIMING),openroad -version,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,6_gds,$(BUILD)/6_final.stamp flow/backend.mk,klayout -v,$(STREAM))
-
-# Runs only on request, once a routed database has violations
-eco: finish
-	$(call stage,6_1_eco,$(BUILD)/6_final.stamp flow/eco.tcl $(TIMING),openroad -version,$(OPENROAD) flow/eco.tcl)
 
 # ============================================================================
 # GDS

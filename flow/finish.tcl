@@ -7,7 +7,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 set_thread_count 4
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # ============================================================================
 # Fill

@@ -144,8 +144,8 @@ if {[file exists flow/eco_hold_pins.txt]} {
 # Clock leaves. The tree builder clusters sinks without regard to the
 # macros, so some leaf nets join registers above and below an accumulator
 # macro, or lie on the far side of one from their buffer, and the router
-# takes them round the macro (up to 1.3 mm of wire for a net that spans
-# 370 um). Each such net's loads are grouped, with groups more than 100 um
+# takes them round the macro (1.6 mm of wire for a net whose pins span
+# 125 x 246 um). Each such net's loads are grouped, with groups more than 100 um
 # apart kept separate (a macro is 137 um tall), and each group that lies
 # over 60 um from the driver gets its own buffer at its centre.
 set leaf_count 0
@@ -223,13 +223,18 @@ dict for {net_name nets} $leaf_nets {
   }
 }
 
-# The timer kept the old slews below the new clock buffers until told that
-# the network changed (seen on this block: sinks read 0.26 ns behind a
-# buffer that drives 0.04 ns).
+# The timer kept the old slews below some new clock buffers until its
+# delays were invalidated (seen on this block: sinks read 0.26 ns behind a
+# buffer that drives 0.04 ns). sta::network_changed is not used: after it
+# every slack read infinite and the repair below found nothing. The
+# parasitics are set again as above.
 if {$leaf_count > 0} {
-  sta::network_changed
   sta::delays_invalid
   sta::arrivals_invalid
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [format $spef_pattern $corner]
+  }
 }
 
 # Repair at both corners. The margins keep the macro pins, whose Liberty

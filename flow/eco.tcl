@@ -215,6 +215,32 @@ dict for {net_name nets} $leaf_nets {
       -location [list $cx $cy] -buffer_name eco_clkleaf_$leaf_count -net_name eco_clkleaf_net
     puts [format "eco: clock net %s: %d loads at (%.1f, %.1f) get eco_clkleaf_%d, driver at (%.1f, %.1f)" \
       $net_name [llength $group] $cx $cy $leaf_count [lindex $driver 0] [lindex $driver 1]]
+    # The new buffer takes the leaf driver's own input, so that its group
+    # keeps the latency that it had, where the parent net has room
+    set first_load [lindex [lindex $group 0] 2]
+    set load_iterm [$block findITerm $first_load]
+    set new_inst ""
+    foreach iterm [[$load_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set new_inst [$iterm getInst]
+      }
+    }
+    set driver_inst [$block findInst [file dirname [lindex $driver 2]]]
+    if {$new_inst ne "" && $driver_inst ne "NULL" && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+      set parent [[$driver_inst findITerm A] getNet]
+      set parent_loads 0
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr parent_loads
+        }
+      }
+      if {$parent_loads < 8} {
+        set input [$new_inst findITerm A]
+        $input disconnect
+        $input connect $parent
+        puts [format "eco:   %s hung on %s (%d loads before)" [$new_inst getName] [$parent getName] $parent_loads]
+      }
+    }
     incr leaf_count
     incr handled
   }

@@ -95,3 +95,8 @@ and control logic that the placer pulls there, the register port and the
 south output-buffer half share it with the channel's exit wires. Hold repair
 after global routing is slow (over 20 minutes for 171 endpoints). Timing
 after the tree rests on estimated parasitics.
+
+Later runs (global and detailed routing, the ECO stage and the whole
+sign-off) are recorded in ``runs/routing.rst``; the passage was routed there
+without a floorplan change, by lower layer adjustments and incremental
+routing of the repairs.

@@ -153,3 +153,74 @@ it in the router's pin access and five iterations from 1,921 violations to
 the fault entries) then failed only ``electrical`` (two ``banks[2]`` pins at
 0.6045 ns against 0.5952 ns) and ``clocks`` (the same 44 pins); drc, lvs and
 all else passed.
+
+E1: ECO stage with the clock-leaf pass (commit 384494c)
+=======================================================
+
+``make gds`` in a clean checkout of ``384494c``. The stages up to detailed
+routing were those of F1, taken from its build folder, since their inputs
+and hence their stamps were unchanged; the ECO, finishing and GDS stages
+ran anew. The ECO stage took about 40 minutes.
+
+- Before (the ECO's own extraction): slow setup +0.673 ns, slow hold +0.061 ns, fast hold +0.010 ns;
+  83 register clock pins over 150 ps at the slow corner.
+- 27 clock-leaf buffers on 24 leaf nets; repair_design: 51 slew and 5
+  fanout violations, 26 cells resized, 19 buffers; hold: 14 endpoints, 14
+  buffers; no setup violation. 84 cells changed, 195 nets routed again
+  (2,717 violations after the first iteration, 0 after the fifth), one
+  antenna round (1 net), 0 routing and 0 antenna violations at the end.
+- Wire 2,545,634 um, 300,000 vias.
+- Finishing report (OpenRCX, nominal corner): slow setup +0.670 ns, slow
+  hold +0.154 ns, fast setup +3.233 ns, fast hold +0.037 ns; no slew,
+  capacitance or fanout violator against Liberty.
+- Register clock pins over 150 ps at the typical corner on the flow's own
+  extraction: 0 (the worst of F1 was 313 ps).
+
+An earlier commit of the same stage (``591cb39``) called
+``sta::network_changed`` after the clock-leaf buffers; the timer then read
+every slack as infinite, the repair found 3 slew violations and no hold
+endpoint, and the finishing report showed fast hold +0.009 ns and a table
+macro pin at 0.63 ns of slew. That database was not signed off.
+
+The ECO report's own "after" line (slow hold +0.133 ns, fast hold
++0.051 ns) rests on placed estimates for the touched nets; the finishing
+report's figures above are extracted.
+
+F2: whole sign-off after the ECO (commit 384494c)
+=================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in the checkout of E1. Excerpt in
+``runs/signoff_f2.txt``, figures in ``runs/signoff.csv``.
+
+- SIGNOFF FAIL: 29 checks passed; ``clocks`` failed on port skew alone,
+  ``output_buffer.spare[45]`` at 3.575 ns against a mean of 2.995 ns over
+  the 289 port registers (0.581 ns, at most 0.5 ns), slow corner, func.
+- Worst setup slack +0.501 ns (func, slow), worst hold slack +0.029 ns
+  (func, fast); shift: setup +5.598 ns, hold +0.031 ns.
+- Worst register clock slew 119.6 ps at the typical corner (313 ps in F1).
+- IR drop 0.105% (1.26 mV), power 5.03 mW over the workload at the typical
+  corner, drc 0 violations (3,388 s; density not judged), lvs clean.
+- 49,163 placed cells, 651,537 um2 of standard cells, 2,545,634 um of wire.
+- The nine fault entries each turned their own check to a failure.
+
+Cause of the miss: the register's group got its clock-leaf buffer behind
+the leaf net that runs round accumulator bank 0, so the wire and the new
+buffer both add to its latency.
+
+E2: clock-leaf buffers on the parent net (commit 872479d, partial)
+==================================================================
+
+The ECO script of ``872479d``, run by hand on D2's routed database and its
+extraction in a scratch folder, then finishing and the GDS. Each new
+clock-leaf buffer takes its leaf driver's input net where that net has
+fewer than eight loads (20 of the 27 buffers; the seven others stay on the
+leaf net). 91 cells changed, 219 nets routed again, 21 hold buffers.
+
+- Finishing report: slow setup +0.670 ns, slow hold +0.060 ns, fast hold
+  +0.020 ns.
+- ``signoff run --only clocks,slack,electrical,structure,antenna,routing,
+  placement,equiv,macros`` on a scratch configuration (the project's, less
+  the fault entries): every item passed. Port skew 0.377 ns, worst clock
+  slew 111.9 ps, setup +0.517 ns, hold +0.007 ns (func, fast).
+- Not run on E2: drc, lvs, gatesim, rtl, power, ir and the other checks.
+  A leaf buffer whose loads all moved is left driving nothing.

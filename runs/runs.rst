@@ -21,10 +21,25 @@ S3      scratch   detailed place   +0.643    0         not kept   918       n/a 
 B1      scratch   global route     +0.572    0         -0.804     177       n/a    621,706      clock_tree_route.rst
 B2      scratch   global route     +0.551    0         -0.213     0         n/a    not kept     clock_tree_route.rst
 B3      f699bb9   clock tree       +0.551    0         +0.035     n/a       n/a    621,421      clock_tree_route.rst
+G1      scratch   global route     +0.114    0         -0.138     0         n/a    not kept     routing.rst
+D1      scratch   detailed route   -1.123    -3.593    -0.119     0         0      not kept     routing.rst
+G2      scratch   global route     -0.589    -0.760    -0.003     0         n/a    not kept     routing.rst
+G3      1d7e743   global route     +0.516    0         +0.063     0         n/a    not kept     routing.rst
+D2      1d7e743   detailed route   +0.673    0         +0.010     n/a       0      not kept     routing.rst
+F1      1d7e743   sign-off         +0.504    0         -0.002     n/a       0      650,320      routing.rst
+F1b     scratch   sign-off         +0.507    0         +0.034     n/a       0      650,690      routing.rst
+F2      384494c   sign-off         +0.501    0         +0.029     n/a       0      651,537      routing.rst
+E2      872479d   partial sign-off +0.517    0         +0.007     n/a       n/a    651,670      routing.rst
 ======  ========  ===============  ========  ========  =========  ========  =====  ===========  =========================
 
-S1, S3, B1 and B2 ran from scratch copies of the scripts, so they have no
-commit. From B1 on, WNS and hold are after the clock tree with estimated
-parasitics, and B1's and B2's hold is the routed figure before hold repair.
-The DRC column counts the router's markers and is filled from detailed
-routing on.
+S1, S3, B1, B2, G1, D1, G2 and F1b ran from scratch copies of the scripts,
+so they have no commit. E2 ran the script of its commit by hand, with
+``signoff --only`` on nine checks. From B1 on, WNS and hold are after the clock tree
+with estimated parasitics, and B1's and B2's hold is the routed figure
+before hold repair. At global route (G) they come from the router's
+estimate, after detailed route (D) from the flow's extraction, and in the
+sign-off rows (F) from ``signoff`` itself: WNS is its worst setup slack and
+hold its worst hold slack over both modes and all its corners, and area its
+standard-cell area. The hold column is the worse of the slow and fast
+corners. The DRC column counts the router's markers and is filled from
+detailed routing on; the sign-off rows give the drc check's violations.

@@ -76,3 +76,9 @@ max = 20
 [[goal]]
 figure = "bench_last_sum_cycles"
 max = 84
+
+# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1 gives a die of 2450.88 x 1546.02 um
+[[goal]]
+figure = "die_area_um2"
+min = 3780000
+max = 3790000

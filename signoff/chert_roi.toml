@@ -80,6 +80,18 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ============================================================================
+# Power: the sustained full-load span of the workload run
+# ============================================================================
+
+# The workload bench prints load_start_ns and load_end_ns around the span in
+# which pixels stream in at full rate and the accumulators read and write every
+# cycle; power_mw and the static IR drop are judged over that span alone, not
+# averaged with the idle and table-loading phases of the run.
+[power]
+from_ns = "load_start_ns"
+to_ns   = "load_end_ns"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 

@@ -49,12 +49,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core of 53% utilization at 1.6:1, on whole sites and rows
-set site_width  0.48
+# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1 for the
+# frozen netlist, on whole sites and rows
+set core_width  2431.68
+set core_height 1523.34
 set row_height  3.78
-set core_area   [expr {($cell_area + $macro_area) / 0.53}]
-set core_width  [expr {ceil(sqrt($core_area * 1.6) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / 1.6 / $row_height) * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.2f %%" $utilization]
 
 # Margins of whole sites and rows, on the tracks of both directions
 set margin_x   9.60
@@ -240,7 +241,7 @@ puts $report [format "%-22s %12.2f um2" "macros"          $macro_area]
 puts $report [format "%-22s %12.2f um2" "core"            [expr {$core_width * $core_height}]]
 puts $report [format "%-22s %12.2f x %.2f um" "core outline" $core_width $core_height]
 puts $report [format "%-22s %12.2f x %.2f um" "die outline"  $die_width $die_height]
-puts $report [format "%-22s %12.2f %%"  "utilization"     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-22s %12.2f %%"  "utilization"     $utilization]
 puts $report [format "%-22s %12d"       "instances"       [llength [$block getInsts]]]
 foreach name [concat [dict values $tables] [dict values $accumulators]] {
   set inst [$block findInst $name]

@@ -59,8 +59,9 @@ stitch: gplace
 place: stitch
 	$(call stage,3_3_dplace,$(BUILD)/3_2_stitch.stamp flow/detail_place.tcl $(TIMING),openroad -version,$(OPENROAD) flow/detail_place.tcl)
 
-# Clock tree, routing and finishing stages
+# Clock tree, routing and finishing stages, then the hand-off views
 -include flow/backend.mk
+-include flow/views.mk
 -include checks/checks.mk
 
 # ============================================================================
@@ -99,12 +100,13 @@ picture-place: place
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_3_dplace.def $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  runs/placement.png $(PICTURE_LEFS)
 
-# Full rebuild to GDS, then the whole sign-off and the project's own checks.
+# Full rebuild to GDS and the hand-off views, then the whole sign-off and the
+# project's own checks.
 # Both run to the end, and the target fails if either failed. A release run
 # gives SIGNOFF_FLAGS=--record to write runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -19,9 +19,11 @@ FINAL_ODB     := $(BUILD)/6_final.odb
 FINAL_SPEF := $(BUILD)/6_final_slow.spef
 
 .PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
-        check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power
+        check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power \
+        power-figures check-views
 
-checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power
+checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power \
+        check-views
 
 # ============================================================================
 # RTL
@@ -67,6 +69,15 @@ check-no-topmetal2: gds
 	$(PYTHON_EXE) checks/no_topmetal2.py $(BUILD)/6_final.gds
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Ports of every view against the layout's pins, the abstract's size and
+# layers, and each view present at each corner
+check-views: views
+	$(PYTHON_EXE) checks/views_check.py $(BUILD)
+
+# ============================================================================
 # Power
 # ============================================================================
 
@@ -77,3 +88,13 @@ idle-power-activity: finish
 check-idle-power: finish
 	NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
 	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh
+
+# Idle and full-load figures for the integration notes. The file is written
+# only from a sound measurement, and the target also fails with the check.
+POWER_FIGURES := $(BUILD)/power_figures.txt
+
+power-figures: finish
+	rm -f $(POWER_FIGURES)
+	POWER_FIGURES=$(POWER_FIGURES) NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
+	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh
+	cat $(POWER_FIGURES)

@@ -224,3 +224,19 @@ build   = "bash checks/faults/force_idle_activity.sh"
 command = "make check-idle-power"
 says    = "unarmed idle at"
 needs   = ["build/chert_roi/6_final.v", "build/chert_roi/6_final.odb", "build/chert_roi/6_final_slow.spef"]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+[[fault]]
+name    = "views_lef_pin_renamed"
+build   = "python3 checks/faults/rename_lef_pin.py build/chert_roi/chert_roi.lef"
+command = "make check-views"
+says    = "FAIL ports lef: 1 missing (pix_valid)"
+needs   = ["build/chert_roi/chert_roi.lef", "build/chert_roi/6_final.def", "build/chert_roi/6_final.gds",
+           "build/chert_roi/6_final.v", "build/chert_roi/chert_roi_power.v",
+           "build/chert_roi/chert_roi_slow.lib", "build/chert_roi/chert_roi_fast.lib",
+           "build/chert_roi/6_final_slow.spef", "build/chert_roi/6_final_fast.spef",
+           "build/chert_roi/chert_roi_func_slow.sdc", "build/chert_roi/chert_roi_func_fast.sdc",
+           "build/chert_roi/chert_roi_shift_slow.sdc", "build/chert_roi/chert_roi_shift_fast.sdc"]

@@ -12,6 +12,7 @@ out=${CHECK_OUT:-build/checks}/idle_power
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2
 typical_lib=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+threads=${POWER_THREADS:-4}
 
 fail() {
   echo "FAIL idle_power: $*"
@@ -48,7 +49,7 @@ if [ ! -x "$out/obj/power_sim" ] || [ "$(cat "$out/model.stamp" 2>/dev/null)" !=
   # function per netlist.
   rm -rf "$out/obj"
   verilator --binary --timing --trace --trace-underscore -DFUNCTIONAL \
-    -Wno-fatal -Wno-lint -Wno-style --top power_dump -j 4 \
+    -Wno-fatal -Wno-lint -Wno-style --top power_dump -j "$threads" \
     --output-split 3000 --output-split-cfuncs 300 --output-split-ctrace 300 -CFLAGS -O1 \
     --Mdir "$out/obj" -o power_sim \
     rtl/chert_roi_pkg.sv tb/chert_roi_tb.sv checks/power_dump.sv \
@@ -131,9 +132,10 @@ POWER_ODB=$database POWER_SPEF=$parasitics POWER_LIBERTY="$typical_lib
 $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib" \
 POWER_OUT=$out POWER_WINDOWS="load ${starts[0]} ${ends[0]} idle ${starts[1]} ${ends[1]} armed ${starts[2]} ${ends[2]}" \
-POWER_BENCH=${bench_result:-none} \
-  openroad -exit -no_init -threads 4 checks/idle_power.tcl > "$out/power.log" 2>&1
+POWER_BENCH=${bench_result:-none} POWER_NETLIST=$netlist POWER_RUN="workload run ${plusargs[*]}" \
+POWER_FIGURES=${POWER_FIGURES:-} \
+  openroad -exit -no_init -threads "$threads" checks/idle_power.tcl > "$out/power.log" 2>&1
 status=$?
-grep -E "^(  |PASS|FAIL|note|window|Power)" "$out/power.log"
+grep -E "^(  |PASS|FAIL|note|window|Power|power figures|no power figures)" "$out/power.log"
 grep -qE "^(PASS|FAIL) idle_power" "$out/power.log" || fail "power report did not finish, see $out/power.log"
 exit $status

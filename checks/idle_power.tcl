@@ -8,6 +8,7 @@ set libraries  [split $::env(POWER_LIBERTY) "\n"]
 set out        $::env(POWER_OUT)
 set windows    $::env(POWER_WINDOWS)
 set bench      $::env(POWER_BENCH)
+set figures    [expr {[info exists ::env(POWER_FIGURES)] ? $::env(POWER_FIGURES) : ""}]
 set scope      power_dump/bench/dut/netlist
 set limit_pct  15.0
 
@@ -26,6 +27,15 @@ read_db $database
 foreach path $libraries {
   read_liberty $path
 }
+
+# Corner from the standard-cell Liberty name, for example typ_1p20V_25C
+if {![regexp {_(typ|slow|fast)_(\d+)p(\d+)V_(m?\d+)C\.lib$} [lindex $libraries 0] -> process volts hundredths temperature]} {
+  puts "FAIL idle_power: no corner in the name of [lindex $libraries 0]"
+  exit 1
+}
+set corner [format "%s_%sp%sV_%sC" $process $volts $hundredths $temperature]
+set corner_text [format "%s (%s.%s V, %s C)" $corner $volts $hundredths [string map {m -} $temperature]]
+
 read_sdc constraints/func.sdc
 
 if {[file exists $parasitics]} {
@@ -48,7 +58,7 @@ foreach {name start end} $windows {
 
   set report $out/$name.power.rpt
   sta::redirect_file_begin $report
-  report_power
+  report_power -digits 5
   report_activity_annotation
   sta::redirect_file_end
 
@@ -79,7 +89,7 @@ foreach {name start end} $windows {
 # ============================================================================
 
 puts ""
-puts "Power at the typical corner (1.20 V, 25 C), $wires"
+puts "Power at the corner $corner_text, $wires"
 puts [format "  %-8s %12s %12s %12s %12s %12s %10s %8s" window "from ns" "to ns" "cells mW" "macros mW" "total mW" "of load" "pins"]
 set load_cells [dict get $power load cells]
 foreach {name start end} $windows {
@@ -96,6 +106,21 @@ puts "  bench run: $bench"
 # Verdict
 # ============================================================================
 
+# Problems of the measurement itself
+set unsound {}
+foreach {name start end} $windows {
+  set share [expr {100.0 * [dict get $power $name annotated] / $pin_count}]
+  if {$share < 95.0} {
+    lappend unsound [format "window %s gives activity to %.1f%% of the pins" $name $share]
+  }
+}
+if {![string match "BENCH PASS*" $bench]} {
+  lappend unsound "the workload run on the netlist did not pass ($bench)"
+}
+if {![file exists $parasitics]} {
+  lappend unsound "no parasitics ($parasitics)"
+}
+
 set problems {}
 foreach name {idle armed} {
   set ratio [expr {100.0 * [dict get $power $name cells] / $load_cells}]
@@ -103,17 +128,43 @@ foreach name {idle armed} {
     lappend problems [format "%s idle at %.1f%% of full load (limit %.0f%%)" [dict get {idle unarmed armed armed} $name] $ratio $limit_pct]
   }
 }
-foreach {name start end} $windows {
-  set share [expr {100.0 * [dict get $power $name annotated] / $pin_count}]
-  if {$share < 95.0} {
-    lappend problems [format "window %s gives activity to %.1f%% of the pins" $name $share]
+set problems [concat $problems $unsound]
+
+# ============================================================================
+# Figures for the integration notes
+# ============================================================================
+
+# Written only from a sound measurement, whatever the idle verdict. An old
+# file is removed first, so that a failed run leaves no figures behind.
+if {$figures ne ""} {
+  file delete -force $figures
+  if {[llength $unsound] > 0} {
+    puts "no power figures written: [join $unsound {; }]"
+  } else {
+    set channel [open $figures w]
+    puts $channel "Chert-ROI power figures"
+    puts $channel ""
+    puts $channel [format "%-12s %s" corner $corner_text]
+    puts $channel [format "%-12s %s" netlist $::env(POWER_NETLIST)]
+    puts $channel [format "%-12s %s" database $database]
+    puts $channel [format "%-12s %s" parasitics $parasitics]
+    puts $channel [format "%-12s %s, %s" activity $::env(POWER_RUN) $bench]
+    puts $channel ""
+    puts $channel [format "%-14s %10s %10s %10s %10s %10s %9s" state "from ns" "to ns" "cells mW" "macros mW" "total mW" "cells %"]
+    foreach {name state} {load "full load" idle "idle unarmed" armed "idle armed"} {
+      set cells [dict get $power $name cells]
+      puts $channel [format "%-14s %10d %10d %10.3f %10.3f %10.3f %8.1f%%" $state \
+        [dict get $power $name start] [dict get $power $name end] [expr {1000 * $cells}] \
+        [expr {1000 * [dict get $power $name Macro]}] [expr {1000 * [dict get $power $name Total]}] \
+        [expr {100.0 * $cells / $load_cells}]]
+    }
+    puts $channel ""
+    puts $channel "cells: the Sequential, Combinational and Clock groups of report_power"
+    puts $channel "macros: the Macro group, the eight SRAM macros"
+    puts $channel "cells %: standard-cell power against the full-load standard-cell power"
+    close $channel
+    puts "power figures written to $figures"
   }
-}
-if {![string match "BENCH PASS*" $bench]} {
-  lappend problems "the workload run on the netlist did not pass ($bench)"
-}
-if {![file exists $parasitics]} {
-  lappend problems "no parasitics ($parasitics)"
 }
 
 set idle_ratio  [expr {100.0 * [dict get $power idle cells] / $load_cells}]

@@ -182,8 +182,9 @@ With ``LANES`` = 4 one beat is accepted in every cycle of an image. A 64 x 64
 image takes 1,024 cycles, and the drain holds ``pix_ready`` low for 64 more.
 With ``res_ready`` held high, the first result handshake of a drained image
 comes within 20 cycles of its last accepted beat and the last within 84.
-With ``LANES`` = 2 a beat is accepted every second cycle and each result
-comes two cycles later, still within both limits.
+With ``LANES`` = 2 a beat is accepted every second cycle, and each result
+comes up to two cycles later than with ``LANES`` = 4, still within both
+limits.
 
 4 Register port
 ===============
@@ -333,6 +334,7 @@ later request.
 
 With ``test_mode`` high, each reset synchroniser is bypassed by its raw reset
 port. With ``scan_en`` high every clock gate is transparent and every
-memory enable is held low, so shifting never writes a macro. Scan chains are
-inserted after synthesis. Seven chains run on ``clk`` and one on
-``reg_clk``.
+memory enable is held low, so shifting never writes a macro. The scan flops
+replace the functional flops at the floorplan stage, and the chains are
+stitched by placed location after global placement. Seven chains run on
+``clk`` and one on ``reg_clk``.

@@ -19,9 +19,11 @@ four per result. Thresholding is done downstream, and one engine serves one
 camera.
 
 The block is one flat design in IHP SG13G2, closed at 106 MHz. It contains
-about 31,000 standard cells and eight SRAM macros (four pixel tables and four
-accumulators). Its ports, its register map and the outcome of requests that
-meet are given in the interface specification.
+eight SRAM macros (four pixel tables and four accumulators) and 40,566
+standard cells at synthesis (run R1), which grow to 49,163 in the final
+layout of run F2. The plan estimated about 31,000 cells. The measured sizes
+after each stage are given in section 15. Its ports, its register map and
+the outcome of requests that meet are given in the interface specification.
 
 The names below are fixed for the RTL, the constraints, the flow and the
 sign-off configuration.
@@ -35,7 +37,7 @@ clocks                 ``clk`` (core), ``reg_clk`` (register port)
 resets                 ``rst_n`` (core), ``reg_rst_n`` (register port), both
                        active low, asserted asynchronously, released through
                        synchronisers
-sizing parameter       ``LANES`` in ``chert_roi_pkg``, 4 planned
+sizing parameter       ``LANES`` in ``chert_roi_pkg``, set to 4 (section 15)
 =====================  ========================================================
 
 A beat takes 4 / ``LANES`` cycles, and this must be a whole number, so
@@ -99,8 +101,10 @@ takes 2,048 cycles and the frame 2,112.
 
 The engine is one in-order pipeline on ``clk`` that carries one token per
 cycle. A token is a pixel beat (or half a beat at ``LANES`` = 2), a drain
-token or a clear token. The stages at ``LANES`` = 4 are listed below. A token
-that enters P0 on edge 0 enters stage Pk on edge k.
+token or a clear token. The stages at ``LANES`` = 4 are listed below. A beat
+accepted on edge 0 is registered at the end of stage Pk on edge k, because
+the window stage works on the head of the input buffer in the cycle after the
+beat is accepted.
 
 =======  =================  =====================================================
 stage    unit               work
@@ -122,33 +126,35 @@ P9       bank sums          four lane products of each bank summed to 28 bits,
                             registered
 P10      accumulate         read word arrives, new sum is the bypassed or read
                             word plus the bank sum, modulo 2\ :sup:`32`
-P11      write back         new sum registered and written through port B on the
-                            edge that ends P11
+P11      write back         new sum, registered at the end of P10, written
+                            through port B on the edge that ends P11
 P12      output buffer      two-entry result buffer, ``res_valid`` from a flop
 =======  =================  =====================================================
 
 Stage boundaries may move in the RTL, but a beat accepted on edge 0 must be
 written to its accumulator words by edge 16. With the stages above it is
-written on edge 12.
+written on edge 11.
 
 3.2 Result latency
 ------------------
 
-The first drain token enters P1 one cycle behind the last beat of an image.
-With a write-back latency of L edges, that token loads the output buffer on
-edge L + 1, and with ``res_ready`` high its result is taken on edge L + 2.
-The other 63 results follow one per cycle, and the last is taken on edge
-L + 65. The latency limits are listed below.
+The first drain token is registered in P1 one edge behind the last beat of
+an image. With the last beat written on edge L, that token loads the output
+buffer on edge L + 1, and with ``res_ready`` high its result is taken on
+edge L + 2. The other 63 results follow one per cycle, and the last is taken
+on edge L + 65. The stages of section 3.1 give L = 11. The counts and their
+limits are listed below.
 
 =====================================  ==========  ==========  ==========
-figure (edges after the last beat)     at L = 12   at L = 16   limit
+figure (edges after the last beat)     at L = 11   at L = 16   limit
 =====================================  ==========  ==========  ==========
-first result handshake                 14          18          20
-last result handshake                  77          81          84
+first result handshake                 13          18          20
+last result handshake                  76          81          84
 =====================================  ==========  ==========  ==========
 
 The bound of 16 on L keeps both figures inside their limits with 2 and 3
-cycles to spare.
+cycles to spare. In run F2 the workload run measured 13 and 76 cycles
+(section 17.1), as counted at L = 11.
 
 3.3 Advance enable
 ------------------
@@ -157,9 +163,9 @@ A single advance enable holds or moves all stages, valid bits and macro
 accesses in the same cycle. It is the output of one flop, whose D
 input is true when at most one entry of the output buffer will be occupied
 after the current edge. Its buffer tree therefore has a whole cycle to reach
-about 120 clock-gate enables and the 12 macro port enables (one port on each
-table macro and two on each accumulator macro). The second buffer entry
-absorbs the result that is still moving when the enable falls.
+the enables of the stage clock gates and the 12 macro port enables (one port
+on each table macro and two on each accumulator macro). The second buffer
+entry absorbs the result that is still moving when the enable falls.
 
 Valid bits are clocked by the advance enable alone. Each stage's data
 registers sit behind an enable-driven clock gate whose enable is the advance
@@ -217,9 +223,11 @@ At ``LANES`` = 2 the correction lanes and the scatter array are halved, and a
 beat becomes two tokens on consecutive cycles. Both tokens update the same
 site words, which makes the distance-1 bypass the normal case. The table
 macros are still read once per beat. Drain tokens still issue one per cycle.
-The first drain token now trails the second token of the last beat, and both
-result latencies of section 3.2 grow by one cycle (15 and 78 at L = 12) while
-staying within the same limits.
+The first drain token now trails the second token of the last beat. When
+beats arrive at the full rate, the last beat also waits one cycle in the
+input buffer while the beat ahead of it issues its second token, and it is
+registered in P1 on edge 2. Both result latencies of section 3.2 therefore
+grow by up to two cycles, to 15 and 78, which stay within the same limits.
 
 4 Memories and word formats
 ===========================
@@ -398,9 +406,17 @@ clock          mode     period      setup unc.   hold unc.
 both           shift    40 ns       600 ps       50 ps
 =============  =======  ==========  ===========  ===========
 
-Setup is closed at the slow corner (1.08 V, 125 C) and hold at the slow and
-fast (1.32 V, -55 C) corners, with 5% early and late derates on cells and
-nets at both corners.
+Setup is closed at the slow corner and hold at the slow and fast corners,
+with 5% early and late derates on cells and nets at both corners. The kit
+characterises the standard cells and the SRAM macros at different fast
+temperatures, and each corner uses the libraries listed below.
+
+======  ==========================  ==========================
+corner  standard cells              SRAM macros
+======  ==========================  ==========================
+slow    ``slow_1p08V_125C``         ``slow_1p08V_125C``
+fast    ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
+======  ==========================  ==========================
 
 10.2 Modes
 ----------
@@ -428,6 +444,7 @@ register port        ``reg_clk``  9.0 ns      9.0 ns      10 fF
 ===================  ===========  ==========  ==========  ==========
 
 The result outputs drive 30 fF because the discriminator lies across the die.
+The same budgets, drivers and loads apply to these ports in ``shift``.
 All outputs come straight from flops and all data inputs go straight into
 flops. The two handshake inputs are the exception, because a valid/ready
 port must act on them in the cycle they arrive. ``pix_valid`` drives the
@@ -437,8 +454,9 @@ advance-enable flop. Neither reaches the advance enable net itself.
 
 The test ports (``scan_in``, ``scan_out``) are timed in ``shift`` against the
 clock of their chain with 10 ns input and output delays. In ``func`` they
-keep 2.0 ns delays against the same clock, only so that no endpoint is left
-unconstrained.
+keep 3.8 ns delays against the same clock, only so that no endpoint is left
+unconstrained. Bits 0 to 6 are timed against ``clk`` and bit 7 against
+``reg_clk``.
 
 10.4 Crossings
 --------------
@@ -499,21 +517,31 @@ state, which are not gated. A register access counts as pending from the
 synchronised request until the acknowledge.
 
 Only the control state, the input buffer control, the synchronisers and the
-reset logic stay ungated. These are expected to hold fewer than 200 of about
-3,600 flops, which leaves well over 90% of the flops behind a clock gate. With
-the root gates off, the idle standard-cell power is expected to be a few
-percent of full load, against the limit of 15%.
+reset logic stay ungated. In the final netlist of run F2 they hold 143 of
+3,411 flops, which leaves 3,268 (95.81%) behind a clock gate against the
+limit of 90%. The netlist contains 63 clock gates, the three root gates
+included. With the root gates off, the idle standard-cell power of run F2
+is 5.4% of full load, both unarmed and armed, against the limit of 15%.
 
 12 Scan
 =======
 
-Scan flops replace the functional flops after synthesis, and eight chains
-are stitched by location after global placement. Each chain stays in one
+Scan flops replace the functional flops at the floorplan stage, and eight
+chains are stitched by location after global placement. Each chain stays in one
 clock domain, so no lock-up latch is needed. Seven chains are on ``clk``
 and one is on ``reg_clk``, and no chain ends on the first flop of a
-synchroniser. At about 3,500 core flops the ``clk`` chains hold about 500
-flops each, and one load takes about 20 us at 40 ns. The ``reg_clk`` chain
-holds the port's flops, about 100.
+synchroniser. The chains of run F2 are listed below.
+
+=======  ===========  ======
+chain    clock        flops
+=======  ===========  ======
+0 to 5   ``clk``      474
+6        ``clk``      475
+7        ``reg_clk``  92
+=======  ===========  ======
+
+The 3,411 scan flops split into 3,319 on ``clk`` and 92 on ``reg_clk``. One
+load of the longest chain takes 475 cycles, 19.0 us at 40 ns.
 
 In test mode each reset synchroniser is bypassed by its raw reset port, and
 the tester controls the resets directly.
@@ -525,35 +553,52 @@ the tester controls the resets directly.
 ------------
 
 The starting utilization is 53%, taken as OpenROAD's ``initialize_floorplan``
-defines it, the synthesised standard-cell area plus the macro area over the
-core area. The outline is a rectangle of 1.6:1 with data flowing west to
-east. Its derivation is listed below.
+defines it, the standard-cell area plus the macro area over the core area.
+The outline is a rectangle of about 1.6:1 with data flowing west to east.
+The plan derived it from an estimated cell area. At RTL freeze it was
+derived again from the measured cell area of the netlist at the floorplan,
+after the synthesis buffers are removed and the tie cells are split, and it
+is now fixed. Both derivations are listed below. The measured area comes
+from run F2.
 
-====================================  =============  =====================================
-quantity                              value          derivation
-====================================  =============  =====================================
-pixel table macro                     263,946 um2    784.48 x 336.46 um
-accumulator macro                     96,267 um2     702.83 x 136.97 um
-macro area                            1.441 mm2      4 tables and 4 accumulators
-standard-cell area (estimate)         0.50 mm2       31,000 cells of about 16 um2
-core area                             3.66 mm2       (1.441 + 0.50) / 0.53
-core width                            2,421 um       square root of 3.66 mm2 x 1.6
-core height                           1,513 um       core width / 1.6
-macro row                             2,312 um       2 x 784.48 + 702.83 + 2 x 20
-spare width along the row             109 um         2,421 - 2,312
-channel between the table rows        840 um         1,513 - 2 x 336.46
-accumulator column                    908 um         4 x 136.97 + 2 x 160 + 40
-space above and below the column      302 um each    (1,513 - 908) / 2
-====================================  =============  =====================================
+====================================  ===============  ======================  ==========================================
+quantity                              plan (estimate)  frozen                  derivation
+====================================  ===============  ======================  ==========================================
+pixel table macro                     263,946 um2      263,946 um2             784.48 x 336.46 um
+accumulator macro                     96,267 um2       96,267 um2              702.83 x 136.97 um
+macro area                            1.441 mm2        1.441 mm2               4 tables and 4 accumulators
+standard-cell area                    0.50 mm2         0.517 mm2               plan: 31,000 cells of about 16 um2,
+                                                                               frozen: measured at the floorplan
+core area needed                      3.66 mm2         3.694 mm2               (macro area + cell area) / 0.53
+core width                            2,421 um         2,431.68 um             square root of (core area x 1.6), frozen
+                                                                               up to whole 0.48 um sites
+core height                           1,513 um         1,523.34 um             core width / 1.6, frozen up to whole
+                                                                               3.78 um rows (403)
+core area                             3.66 mm2         3.704 mm2               core width x core height
+starting utilization                  53%              52.86%                  (macro area + cell area) / core area
+die                                   not derived      2,450.88 x 1,546.02 um  core plus 9.60 um (20 sites) east and
+                                                                               west and 11.34 um (3 rows) north and south
+die area                              not derived      3,789,109 um2           die width x die height
+macro row                             2,312 um         2,332 um                plan: 2 x 784.48 + 702.83 + 2 x 20,
+                                                                               frozen: 2 x 784.48 + 702.83 + 40 + 20
+spare width along the row             109 um           100 um                  core width - macro row
+channel between the table rows        840 um           850 um                  core height - 2 x 336.46
+accumulator column                    908 um           908 um                  4 x 136.97 + 2 x 160 + 40
+space above and below the column      302 um each      308 um each             (core height - 908) / 2
+====================================  ===============  ======================  ==========================================
 
-The macro row is the tightest dimension. It fits the core width for any
-standard-cell area of 0.33 mm2 or more, since a 2,312 um width at 1.6:1
-needs 3.34 mm2 of core, which 53% fills with 1.441 mm2 of macros and
-0.33 mm2 of cells. At ``LANES`` = 2 (about 0.36 mm2 of cells) the core is
-about 2,334 um wide and the row still fits.
+The macro row is the tightest dimension. The frozen row keeps 40 um between
+the two table macros of a row and a 20 um strip between the accumulator
+column and the east core edge, which gives each accumulator channel an east
+exit. The remaining 100 um lie between table macros 1 and 3 and the
+column. A row of 2,332 um at 1.6:1 needs 3.40 mm2 of core, which 53% fills
+with 1.441 mm2 of macros and 0.36 mm2 of cells, so the row fits any netlist
+of 0.36 mm2 or more. The netlist synthesised at ``LANES`` = 2 (0.347 mm2)
+would give a core about 2,323 um wide, 9 um short of this row.
 
-These figures are estimates until the first synthesis measures the cell
-area. The outline is then recomputed from that area and fixed at RTL freeze.
+The outline is fixed, and the die area is held to it by the sign-off goal
+``die_area_um2``. A later netlist changes the starting utilization, not the
+outline.
 
 13.2 Macros and channels
 ------------------------
@@ -605,14 +650,26 @@ test ports                  north
 13.4 Power grid
 ---------------
 
-The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
-straps, and the TopMetal1 straps are the block's supply pins. The Metal1
-rails reach TopMetal1 through via stacks. Over each macro, Metal5 straps
-cross the vertical Metal4 supply pins in both bands. These are the
-``VDD!`` band next to the pin row (38.8 um high on the tables and 47.0 um on
-the accumulators) and the ``VDDARRAY!`` band above it. A uniform strap pitch
-can miss the first band, and the straps are therefore placed over each band
-from the macro's position.
+The grid is made of the layers listed below. The TopMetal1 straps are the
+block's supply pins.
+
+==========  ===================================================================
+layer       straps
+==========  ===================================================================
+Metal1      0.44 um rails along every row of standard cells
+Metal5      horizontal, over each macro only, 5.0 um wide, ``VDD`` and ``VSS``
+            5.0 um apart, one pair every 50 um
+TopMetal1   vertical, over the whole core, 2.20 um wide at 75.60 um pitch
+==========  ===================================================================
+
+Each Metal1 rail reaches the TopMetal1 straps through a via stack, and no
+Metal5 strap runs over the standard cells. Over a macro the Metal5 straps
+connect down to its vertical Metal4 supply pins and up to TopMetal1. The
+macro's supply pins lie in two bands, the ``VDD!`` band next to the pin row
+(38.8 um high on the tables and 47.0 um on the accumulators) and the
+``VDDARRAY!`` band beyond it. The first ``VDD`` strap lies 5 um from the
+macro's lower edge and the others follow every 50 um, which crosses both
+bands in R0 and in MX on both macro heights.
 
 Signals route on Metal1 to Metal5. TopMetal2 carries nothing and is left to
 the chip. The static IR drop must stay within 3% of the supply on each rail.
@@ -656,7 +713,8 @@ macro input hold       Up to 1.05 ns on data and bit-mask pins and 0.92 ns on
 15 Size
 =======
 
-The estimated sizes at ``LANES`` = 4 are listed below.
+The plan estimated the sizes at ``LANES`` = 4 from the units below, before
+any synthesis. They are estimates.
 
 ==============================  ========  ================================================
 unit                            cells     content
@@ -673,8 +731,45 @@ total                           30,300
 ==============================  ========  ================================================
 
 At ``LANES`` = 2 the scatter array and the correction lanes halve, which
-gives about 21,800 cells. The first synthesis measures each unit, and
-``LANES`` is then set to come nearest the planned 31,000 cells.
+gives about 21,800 cells. The first synthesis was to measure each unit and
+set ``LANES`` to come nearest the planned 31,000 cells.
+
+The measured sizes are listed below, each with the run that measured it.
+
+==========================================  ===============  ==========  ===================
+figure                                      plan (estimate)  measured    run
+==========================================  ===============  ==========  ===================
+cells at synthesis                          about 31,000     40,566      R1 (``4d7c262``)
+cells at synthesis, no buffers or ties                       38,347      R1 (``4d7c262``)
+standard-cell area at synthesis             0.50 mm2         0.516 mm2   R1 (``4d7c262``)
+cells after detailed placement                               45,916      R1 (``4d7c262``)
+cells in the final layout                                    49,163      F2 (``384494c``)
+standard-cell area in the final layout                       0.652 mm2   F2 (``384494c``)
+==========================================  ===============  ==========  ===================
+
+The first synthesis used delay mapping at the slow corner. The scatter array
+is the main excess over the plan, with 19,644 cells and 1,796 more in the
+bank sums against 12,500 for both, and the correction lanes follow with
+11,361 cells against 4,500. Both are built from multipliers. The kit has no
+full-adder cell, so each carry-save adder is made of XOR and majority gates.
+The unit figures are given in the run record of the first synthesis.
+
+``LANES`` = 2 gave 24,336 cells, 23,054 without buffers and ties. Counted
+without buffers and ties, ``LANES`` = 4 lies 7,347 cells over the estimate
+and ``LANES`` = 2 lies 7,946 under. ``LANES`` = 4 is the nearer and keeps
+one beat per cycle, so it was kept, and the planned size is corrected to
+about 40,600 cells at synthesis. An area-mapped scatter array and correction
+lanes (run S3, 30,956 cells) kept placed timing, but the smaller outline it
+needs gave 918 global-route overflows, so delay mapping stays.
+
+After synthesis the cell count grows by the tie cells, which are split to
+one for each load, by the buffers of timing repair, and by the clock tree
+and hold buffers.
+
+The sign-off limit ``cells = 62000`` is a ceiling, twice the estimate of
+about 31,000 cells, and not a size to reach. The sign-off size check counts
+cells without buffers and ties, as in the second row of the table above,
+and run F2 gave the same count.
 
 16 Rules from the second review
 ===============================

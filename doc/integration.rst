@@ -1,0 +1,417 @@
+.. ==========================================================================
+.. integration.rst : Chert-ROI datasheet for chip integration
+.. ==========================================================================
+
+===========================
+Chert-ROI integration notes
+===========================
+
+1 Design
+========
+
+Chert-ROI is the camera region-of-interest readout engine of a neutral-atom
+array controller. It is delivered as one flat hard block in IHP SG13G2 with
+eight SRAM macros of the kit inside, one supply pair and two asynchronous
+clocks. Its function, ports and registers are given in the specification and
+the interface specification. These notes give what the chip needs to place,
+power, clock, constrain and test the block.
+
+Figures that come from a run name it. Unless a section says otherwise, they
+come from run F2 (commit ``384494c``), the last whole sign-off. That run did
+not give SIGNOFF PASS, and section 12 lists what is not signed off.
+
+2 Outline and origin
+====================
+
+The block is a rectangle, and its origin is the south-west corner of the die.
+Every coordinate in these notes is in um from that corner, with the block in
+R0. The outline is fixed and is listed below.
+
+==================  ==========================================================
+item                value
+==================  ==========================================================
+die                 2,450.88 x 1,546.02 um, 3,789,109 um2
+core                2,431.68 x 1,523.34 um, lower-left corner at (9.60, 11.34)
+placement site      ``CoreSite``, 0.48 x 3.78 um, 403 rows
+data flow           west (pixel input) to east (results)
+==================  ==========================================================
+
+The margin between core and die holds no cells. The signal pins lie on the
+die edge, and the supply straps span the core height (section 3).
+
+3 Pins
+======
+
+The tables of this section are generated from the final DEF of run F2 by
+``flow/pin_table.py`` and are not edited by hand. They are written again,
+in place of the marked block, with ``python3 flow/pin_table.py
+build/chert_roi/6_final.def doc/integration.rst``.
+
+.. pin tables begin: written by flow/pin_table.py from the final DEF, not edited by hand
+
+The 312 signal pins are listed below by edge. A position is the centre of the
+pin along its edge, in um from the south-west corner of the die, and a bus is
+given from its lowest to its highest bit.
+
+=====  ===============  =========  ======  ==================  ==========
+edge   ports            direction  layer   position (um)       pitch (um)
+=====  ===============  =========  ======  ==================  ==========
+west   pix_data[63:32]  input      Metal3  688.38 to 766.50    2.52
+west   pix_eol          input      Metal3  769.02
+west   pix_sof          input      Metal3  771.54
+west   pix_ready        output     Metal3  774.06
+west   pix_valid        input      Metal3  776.58
+west   pix_data[31:0]   input      Metal3  779.10 to 857.22    2.52
+north  scan_in[7:0]     input      Metal2  811.68 to 804.96    0.96
+north  scan_en          input      Metal2  812.64
+north  test_mode        input      Metal2  813.60
+north  rst_n            input      Metal2  814.56
+north  clk              input      Metal2  815.52
+north  scan_out[7:0]    output     Metal2  823.20 to 816.48    0.96
+east   res_sum[127:64]  output     Metal3  219.24 to 113.40    1.68
+east   res_sum[63:0]    output     Metal3  1321.74 to 1427.58  1.68
+east   res_valid        output     Metal3  1429.26
+east   res_ready        input      Metal3  1430.94
+east   res_last         output     Metal3  1432.62
+east   res_slot[1:0]    output     Metal3  1435.98 to 1434.30  1.68
+east   res_group[5:0]   output     Metal3  1446.06 to 1437.66  1.68
+south  reg_clk          input      Metal2  1949.28
+south  reg_rst_n        input      Metal2  1951.20
+south  reg_req          input      Metal2  1953.12
+south  reg_we           input      Metal2  1955.04
+south  reg_addr[14:0]   input      Metal2  1983.84 to 1956.96  1.92
+south  reg_wdata[31:0]  input      Metal2  2045.28 to 1985.76  1.92
+south  reg_ack          output     Metal2  2047.20
+south  reg_err          output     Metal2  2049.12
+south  reg_rdata[31:0]  output     Metal2  2110.56 to 2051.04  1.92
+=====  ===============  =========  ======  ==================  ==========
+
+Every signal pin is a rectangle at the die edge (Metal2 0.20 x 1.00 um on the
+north and south edges, Metal3 1.00 x 0.20 um on the west and east edges, width
+by height).
+
+The supply pins are the straps listed below. Each strap spans the height
+given, and x is the range of the strap centres.
+
+===  =========  ======  ==========  ==========  ================  ================
+net  layer      straps  width (um)  pitch (um)  x (um)            y (um)
+===  =========  ======  ==========  ==========  ================  ================
+VDD  TopMetal1  32      2.20        75.60       61.00 to 2404.60  11.12 to 1535.31
+VSS  TopMetal1  32      2.20        75.60       23.20 to 2366.80  10.71 to 1534.90
+===  =========  ======  ==========  ==========  ================  ================
+
+.. pin tables end
+
+The pixel pins face the camera receiver on the west, and the result pins face
+the discriminator on the east. The register port, with ``reg_clk`` and
+``reg_rst_n``, is on the south edge. ``clk``, ``rst_n`` and the test pins are
+on the north edge.
+
+4 Supplies and power grid
+=========================
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal and
+between 1.08 V and 1.32 V over its corners. The macros' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins are joined to it inside the block. Its pins
+are the TopMetal1 straps of section 3, which run over the whole core height.
+The chip connects its own grid to them from TopMetal2 through TopVia2, on
+every strap.
+
+The grid inside the block is made of the layers listed below.
+
+===============  =========================================================
+layer            use
+===============  =========================================================
+Metal1           0.44 um rails along every row of standard cells
+Metal5           5.0 um straps at 50 um pitch over each macro, crossing
+                 the macros' Metal4 supply pins in both supply bands
+TopMetal1        2.20 um straps at 75.60 um pitch, the supply pins
+via stacks       from each Metal1 rail and Metal5 strap up to TopMetal1
+===============  =========================================================
+
+The block's static IR drop is judged by the sign-off from ideal supplies at
+the TopMetal1 pins, against a limit of 3% on each rail. The sign-off takes
+the power for it over the full-load span of the workload run (section 11).
+Over that span the drop was 0.107% (1.28 mV) in run P1, a partial sign-off
+of the final database of run E2 with only the power and IR-drop checks.
+Run F2 gave 0.105% (1.26 mV), from the power averaged over the whole
+workload run. The chip's own drop down to the block's pins adds to the
+block's.
+
+5 Keep-outs and layers left to the chip
+=======================================
+
+The block uses the layers up to TopMetal1 over its whole outline, and the
+chip must route nothing of its own there on those layers. The layers are
+listed below.
+
+===============  ==================================  =======================================
+layer            in the block                        left to the chip
+===============  ==================================  =======================================
+Metal1           cell pins and rails                 nothing over the block
+Metal2 to 5      signal routes, Metal5 macro straps  nothing over the block
+TopMetal1        supply straps (pins)                connection to the straps only
+TopMetal2        nothing                             all of it, for the chip's grid and
+                                                     signals over the block
+===============  ==================================  =======================================
+
+The block contains filler cells but no metal fill, and its own DRC deck did
+not judge metal density. The chip's fill must therefore cover the block on
+every metal layer, and the chip's density check must include it.
+
+No keep-out beyond the die outline is needed. The signal pins sit at the die
+edge, so the chip must leave room outside each edge to reach them on the
+pin's layer.
+
+6 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other. They may
+come from unrelated sources, because every transfer between them passes the
+two-flop synchronisers of the register handshake. Their constraints are
+listed below.
+
+=============  =======  ==================  ===========  ===========
+clock          mode     period              setup unc.   hold unc.
+=============  =======  ==================  ===========  ===========
+``clk``        func     9.433 ns (106 MHz)  280 ps       50 ps
+``reg_clk``    func     20 ns (50 MHz)      600 ps       50 ps
+both           shift    40 ns (25 MHz)      600 ps       50 ps
+=============  =======  ==================  ===========  ===========
+
+The jitter of the chip's clocks must fit within the setup uncertainty. Each
+clock pin is timed as driven by ``sg13g2_buf_4``.
+
+The insertion delays from each clock pin to the clock pins of the registers
+and of the macros are listed below for run F2. They were
+measured on its final database with the flow's extraction and without the 5%
+derate. The last column is the sign-off's mean clock arrival, from its own
+extraction of each corner, from which the port budgets of section 8 count.
+
+=======  ===========  ===========================  ===============  ==============
+corner   clock        registers min / mean / max   macros min, max  sign-off mean
+=======  ===========  ===========================  ===============  ==============
+slow     ``clk``      2.611 / 2.911 / 3.458 ns     2.417, 2.769 ns  2.995 ns
+slow     ``reg_clk``  0.678 / 0.731 / 0.745 ns                      0.741 ns
+typical  ``clk``      1.689 / 1.882 / 2.274 ns     1.563, 1.782 ns  1.882 ns
+typical  ``reg_clk``  0.428 / 0.465 / 0.475 ns                      0.465 ns
+fast     ``clk``      1.163 / 1.297 / 1.597 ns     1.080, 1.217 ns  1.258 ns
+fast     ``reg_clk``  0.293 / 0.315 / 0.322 ns                      0.311 ns
+=======  ===========  ===========================  ===============  ==============
+
+The eight macros sit on ``clk`` and are clocked early on purpose, because
+their long input hold times at the slow corner would otherwise need long
+delay chains at their pins. This is internal to the block, and the chip sees
+only the register figures at the ports.
+
+7 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronisers in their own domains. Each acts on its own domain
+alone, and no port accepts a transfer while the logic behind it is in reset.
+Their minimum lengths and effects are listed below.
+
+=============  ==============  ===============================================================
+reset          minimum length  effect
+=============  ==============  ===============================================================
+``rst_n``      60 ns           Core domain. ``pix_ready`` and ``res_valid`` are low, and
+                               register requests are answered with ``reg_err``, also for
+                               five ``reg_clk`` cycles after release. After release the
+                               control registers and the result buffer are at their reset
+                               values, ``pix_ready`` stays low for the 256-cycle clear of the
+                               accumulators, and the table contents are undefined.
+``reg_rst_n``  60 ns           Register-port domain. ``reg_ack`` and ``reg_err`` are low, and
+                               a transfer in progress is abandoned without an answer. The
+                               pixel and result ports keep running.
+both           60 ns each      Any order and any overlap. Each side waits for the other to
+                               be idle before it starts a new transfer.
+=============  ==============  ===============================================================
+
+The 60 ns are three ``reg_clk`` periods, which also cover six ``clk``
+periods. A host must load the tables again after a core reset, and must drop
+or restart a transfer after a register-port reset. The full rules are in the
+specification, section 9, and the interface specification, section 5.
+
+In test mode (``test_mode`` high) each reset synchroniser is bypassed and the
+raw reset pin drives its domain directly.
+
+8 Port budgets
+==============
+
+Every input and output budget counts from the mean clock arrival at the
+block's registers, not from the clock pin. The chip must therefore add the
+insertion delay of section 6 to its own clock arrival at the block's clock
+pin. The budgets of the functional mode are listed below. They are the
+outside delays, so the block meets its paths with the rest of the period.
+
+===================  ===========  ===========  ===========  =========  ============
+interface            clock        input max    output max   load       driver
+===================  ===========  ===========  ===========  =========  ============
+``pix_*``            ``clk``      3.8 ns       3.8 ns       10 fF      ``sg13g2_buf_2``
+``res_*``            ``clk``      4.7 ns       4.7 ns       30 fF      ``sg13g2_buf_2``
+``reg_*``            ``reg_clk``  9.0 ns       9.0 ns       10 fF      ``sg13g2_buf_2``
+scan bits 0 to 6     ``clk``      3.8 ns       3.8 ns       10 fF      ``sg13g2_buf_2``
+scan bit 7           ``reg_clk``  3.8 ns       3.8 ns       10 fF      ``sg13g2_buf_2``
+===================  ===========  ===========  ===========  =========  ============
+
+Every minimum delay is 0 ns from the same reference, so the chip's registers
+at these ports must be clocked no earlier than the block's mean arrival.
+``scan_en`` and ``test_mode`` are held at 0 in this mode. The raw resets have no port budget. Their paths into the
+synchronisers are bounded by a maximum delay of 9.4 ns inside the block.
+
+In scan shift both clocks run at 40 ns. The scan ports then have 10 ns input
+and output budgets against the clock of their chain, and the functional ports
+keep the budgets of the table above. ``scan_en`` and ``test_mode`` are held
+at 1.
+
+9 Test
+======
+
+9.1 Scan chains
+---------------
+
+Every flop is a scan flop on one of eight chains, and each chain stays in
+one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
+chains of run F2 are listed below.
+
+=======  ===========  =====  =============================
+chain    clock        flops  ports
+=======  ===========  =====  =============================
+0 to 5   ``clk``      474    ``scan_in[0..5]``, ``scan_out[0..5]``
+6        ``clk``      475    ``scan_in[6]``, ``scan_out[6]``
+7        ``reg_clk``  92     ``scan_in[7]``, ``scan_out[7]``
+=======  ===========  =====  =============================
+
+For shift, ``test_mode`` and ``scan_en`` are held high and both clocks run at
+25 MHz from the tester. Every clock gate is then transparent and every memory
+enable is held low, so shifting never writes a macro. One load of the longest
+chain takes 475 cycles, 19.0 us at 40 ns. Capture is not timed as a mode of
+its own. Its paths are the functional paths, which ``func`` times at
+106 MHz, apart from the raw resets, which bypass their synchronisers in test
+mode.
+
+9.2 Memory test
+---------------
+
+The SRAM macros' BIST ports are tied inactive inside the block, and no BIST
+pin reaches the boundary. The memories are tested through the register
+port, which reaches every word of all eight macros while the block is idle.
+A march test writes and reads the four pixel tables as 64-bit words in two
+halves and the four accumulators as 32-bit words. The address map is in the
+interface specification, section 4.2. The testbench runs such a march over
+all eight macros.
+
+10 Views
+========
+
+The views handed to the chip are listed below with their corners and the
+make target that builds them. The GDS, the netlist, the SPEF files and the
+power figures are written to ``build/chert_roi``. The other views are
+written by ``make views``, under the names that the target gives them.
+
+=============================  ==========================  ====================================  ====================
+view                           corners                     content                               make target
+=============================  ==========================  ====================================  ====================
+GDS (``6_final.gds``)          none                        layout with the kit's SRAM macros,    ``make gds``
+                                                           no metal fill
+LEF abstract                   none                        outline, pins, obstructions           ``make views``
+Liberty timing models          slow, fast                  one file for each corner, each        ``make views``
+                                                           written in a session with that
+                                                           corner alone loaded
+scan netlist (``6_final.v``)   none                        final gate-level netlist with scan    ``make finish``
+                                                           flops and chains
+power-connected netlist        none                        the same netlist with ``VDD`` and     ``make views``
+                                                           ``VSS`` on every cell and macro
+SPEF (``6_final_slow.spef``,   slow, fast                  parasitics of the final layout        ``make finish``
+``6_final_fast.spef``)
+SDC                            slow, fast for each of      stand-alone constraints, with the     ``make views``
+                               ``func`` and ``shift``      port budgets resolved for the corner
+power figures                  typical                     section 11                            ``make power-figures``
+(``power_figures.txt``)
+=============================  ==========================  ====================================  ====================
+
+The corners are listed below. The standard cells and the macros are
+characterised at slightly different fast temperatures, and the fast views
+use both as the kit gives them.
+
+=========  ========================================  ==================================
+corner     standard cells                            macros
+=========  ========================================  ==================================
+slow       ``slow_1p08V_125C``                       ``slow_1p08V_125C``
+typical    ``typ_1p20V_25C``                         ``typ_1p20V_25C``
+fast       ``fast_1p32V_m40C``                       ``fast_1p32V_m55C``
+=========  ========================================  ==================================
+
+The flow's extraction has one nominal corner, and the two SPEF files hold the
+same parasitics under the two corner names. The slow and fast views therefore
+differ by their Liberty alone. The sign-off command extracts its own
+corners, with the capacitance scaled by 1.12 and 0.88 of the nominal.
+
+11 Power
+========
+
+The power of the block in its three usual states is listed below. It was
+measured on the final netlist of run F2 with its extracted parasitics, at
+the typical corner (``typ_1p20V_25C``, 1.20 V, 25 C), by ``make
+power-figures``. The activity comes from the testbench's workload run on
+that netlist, in one window for each state. Full load is the sustained span
+of back-to-back 64 x 64 images with ``res_ready`` held high. In both idle
+states the clocks run at 106 MHz and 50 MHz and no pixel beat arrives, first
+with nothing armed and then with an image armed and waiting for ``pix_sof``.
+Cells are the standard cells with the clock tree, and macros the eight
+SRAMs.
+
+==============  ==========  ==========  ==========  ==================
+state           cells       macros      total       cells of full load
+==============  ==========  ==========  ==========  ==================
+full load       51.10 mW    50.45 mW    101.55 mW   100%
+idle, unarmed   2.74 mW     0.004 mW    2.74 mW     5.4%
+idle, armed     2.74 mW     0.004 mW    2.74 mW     5.4%
+==============  ==========  ==========  ==========  ==================
+
+In both idle states the three root clock gates are off, and what remains is
+the clock tree up to them, the ungated control flops and leakage. An armed
+image does not open the pixel path before its first ``pix_sof``, so the two
+idle states draw the same power. The simulation has no cell delays, so
+glitch power is left out.
+
+The sign-off judges its own power figure over the same full-load span of
+the workload run, between the testbench's ``load_start_ns`` and
+``load_end_ns`` marks, and run P1 (section 4) gave 101.81 mW over that
+span. Run F2 was signed off with the power averaged over the whole workload
+run of 1.62 ms, most of which loads the tables through the register port,
+and its figure of 5.03 mW is therefore neither the full-load nor the idle
+figure.
+
+12 What is not signed off
+=========================
+
+Run F2 gave SIGNOFF FAIL on one item, and some properties are not judged by
+the sign-off at all. Both are listed below with their figures.
+
+==================================  ==========================================  ==========================
+item                                figure                                      state
+==================================  ==========================================  ==========================
+clock skew at the port registers    0.581 ns after the mean at                  failed in run F2
+of ``clk``, slow corner, ``func``   ``output_buffer.spare[45]``, against at
+                                    most 0.5 ns, 1 of 289 port registers
+the same item after the change of   0.377 ns, with the fast hold slack down     passed in run E2, a
+commit ``872479d``                  to +0.007 ns                                partial sign-off of nine
+                                                                                checks
+static IR drop at full load         about 2.1%, estimated from the drop of      not judged, run F2 took
+                                    section 4 scaled by the ratio of the full-  its activity from the
+                                    load power to the sign-off's power figure   whole workload run
+                                    (section 11)
+metal density                       no metal fill drawn                         not judged by the drc
+                                                                                check, left to the chip
+extraction corners                  one nominal extraction under both SPEF      the sign-off extracts its
+                                    names                                       own corners
+glitch power                        not in the figures of section 11            not measured
+SRAM macro layouts                  the kit's cells, taken as black boxes       not checked inside by drc
+                                                                                or lvs
+==================================  ==========================================  ==========================
+
+The block is signed off when one whole sign-off run gives SIGNOFF PASS and
+the project's own checks pass. The figures of these notes will then be taken
+from that run.

@@ -130,6 +130,133 @@ if {[llength $root_gates] != 3} {
 }
 
 # ============================================================================
+# Bands of the accumulator column
+# ============================================================================
+
+# The accumulator column splits the east end of the core into bands: the
+# strips above and below the column and the channels between its pairs. A
+# point west of the column belongs to no band and reaches all of them.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set box [$inst getBBox]
+    lappend bank_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set bank_boxes  [lsort -integer -decreasing -index 1 $bank_boxes]
+set halo        [expr {20 * $dbu}]
+set column_west [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+set column_east [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]
+
+# Bands from north to south, as y ranges where cells may stand
+set core [$block getCoreArea]
+set band_ranges {}
+set upper [$core yMax]
+foreach box $bank_boxes {
+  lappend band_ranges [list [expr {[lindex $box 3] + $halo}] $upper]
+  set upper [expr {[lindex $box 1] - $halo}]
+}
+lappend band_ranges [list [$core yMin] $upper]
+
+# Band of a point, or -1 west of the column
+proc band_of {x y} {
+  upvar #0 column_west column_west bank_boxes bank_boxes
+  if {$x < $column_west} {
+    return -1
+  }
+  set band 0
+  foreach box $bank_boxes {
+    if {$y < ([lindex $box 1] + [lindex $box 3]) / 2} {
+      incr band
+    }
+  }
+  return $band
+}
+
+proc pin_band {pin} {
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    return -1
+  }
+  lassign [$pin getAvgXY] found x y
+  return [band_of $x $y]
+}
+
+# Two pins that no macro of the column separates
+proc same_side {first second} {
+  set a [pin_band $first]
+  set b [pin_band $second]
+  return [expr {$a == -1 || $b == -1 || $a == $b}]
+}
+
+# A point inside a band, near a wanted one, in um
+proc into_band {x y band} {
+  upvar #0 band_ranges band_ranges column_west column_west column_east column_east dbu dbu
+  lassign [lindex $band_ranges $band] low high
+  set margin [expr {5 * $dbu}]
+  set y [expr {min(max($y, $low + $margin), $high - $margin)}]
+  set x [expr {min(max($x, $column_west + $margin), $column_east - $margin)}]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc mean_xy {pins} {
+  set sx 0.0
+  set sy 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {round($sx / [llength $pins])}] [expr {round($sy / [llength $pins])}]]
+}
+
+# Registers of one band behind one buffer
+proc band_buffers {net prefix} {
+  upvar #0 band_buffer_count count
+  set groups [dict create]
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal] && [[$pin getMTerm] getName] eq "CLK" && ![is_gate [$pin getInst]]} {
+      dict lappend groups [pin_band $pin] $pin
+    }
+  }
+  if {[dict size $groups] < 2} {
+    return
+  }
+  set sta_net [get_nets -of_objects [sta_pin [lindex [dict values $groups] 0 0]]]
+  dict for {band pins} $groups {
+    if {$band == -1} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins [lmap pin $pins {sta_pin $pin}] \
+      -location [into_band {*}[mean_xy $pins] $band] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net
+    incr count
+  }
+}
+
+# ============================================================================
+# Band roots
+# ============================================================================
+
+# The tree builder places its branch points on a grid that ignores the
+# macros, and legalisation drops a buffer on whichever side of a macro is
+# nearer, so leaf nets ran round a macro to their registers (the port skew
+# and clock slew misses of runs F1 and F2). Registers of each band, below
+# each clock port and gate, get a buffer of their own first, so that the
+# builder clusters every band apart. They are of a size outside the
+# builder's buffer list, which skips every net that holds one of its own
+# buffers already (CTS-0105), and treats these as sinks with a tree below.
+set band_buffer_count 0
+foreach clock {clk reg_clk} {
+  band_buffers [[$block findBTerm $clock] getNet] band_root
+}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    band_buffers [[$inst findITerm GCLK] getNet] band_root
+  }
+}
+puts "band roots: $band_buffer_count buffers"
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
@@ -194,6 +321,73 @@ foreach clock {clk reg_clk} {
 puts "fanout split: $split_count buffers"
 detailed_placement
 
+# ============================================================================
+# Regional leaves
+# ============================================================================
+
+# A leaf net whose driver still stands in another band than its registers
+# has the driver moved to them. Registers of a leaf that lie in a further
+# band go to a sibling buffer in their band, on the driver's input net,
+# where that net has room. Leaves that keep a crossing are listed.
+set regional_moves    0
+set regional_siblings 0
+set regional_left     {}
+foreach clock {clk reg_clk} {
+  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]] || ![llength [dict get [clock_loads $net] register]]} {
+      continue
+    }
+    set groups [dict create]
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+        dict lappend groups [pin_band $pin] $pin
+      }
+    }
+    set bands [lsearch -all -inline -not [dict keys $groups] -1]
+    set driver_band [pin_band $driver]
+    if {![llength $bands] || ([llength $bands] == 1 && $driver_band in [list -1 [lindex $bands 0]])} {
+      continue
+    }
+    set home [expr {$driver_band in $bands ? $driver_band : [lindex $bands 0]}]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set room [expr {8 - ([llength [$parent getITerms]] - 1)}]
+    foreach band $bands {
+      if {$band == $home} {
+        continue
+      }
+      if {$room <= 0} {
+        lappend regional_left [$net getName]
+        continue
+      }
+      set pins [dict get $groups $band]
+      lassign [into_band {*}[mean_xy $pins] $band] x y
+      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_band_$regional_siblings]
+      set output [odb::dbNet_create $block clock_band_net_$regional_siblings]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $output
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $output
+      }
+      incr regional_siblings
+      incr room -1
+    }
+    if {$driver_band != $home} {
+      set pins [dict get $groups $home]
+      lassign [into_band {*}[mean_xy $pins] $home] x y
+      [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr regional_moves
+    }
+  }
+}
+puts "regional leaves: $regional_moves drivers moved, $regional_siblings sibling buffers, [llength $regional_left] leaves left crossing: $regional_left"
+detailed_placement
+estimate_parasitics -placement
+
 # Nets below a net through buffers only
 proc branch_nets {net} {
   set nets [list $net]
@@ -247,7 +441,7 @@ foreach clock {clk reg_clk} {
         }
         set best ""
         foreach other $leaves {
-          if {$other eq $leaf || [dict get $room $other] <= 0} {
+          if {$other eq $leaf || [dict get $room $other] <= 0 || ![same_side $pin [driver_of $other]]} {
             continue
           }
           set near [distance $inst [[driver_of $other] getInst]]
@@ -278,7 +472,7 @@ estimate_parasitics -placement
 # at the head of a tree delay all of it, first at the root gates and then
 # at each branch that reaches registers alone.
 set delay_cell  sg13g2_buf_4
-set delay_step  0.10
+set delay_step  0.135
 set delay_count 0
 
 # Mean register latency below a net
@@ -403,7 +597,7 @@ proc outliers {net clock_mean} {
   return $found
 }
 
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set delays {}
   set moves  {}
   foreach clock {clk reg_clk} {
@@ -423,50 +617,103 @@ for {set round 0} {$round < 2} {incr round} {
         }
       }
     }
+
+    # Registers on nets that also clock gates or macros belong to no
+    # branch, and are judged one by one
+    set mixed_pins {}
+    foreach head $heads {
+      foreach net [branch_nets $head] {
+        if {$net in $branches} {
+          continue
+        }
+        foreach pin [$net getITerms] {
+          set inst [$pin getInst]
+          if {![$pin isOutputSignal] && ![is_buffer $inst] && ![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+            lappend mixed_pins $pin
+            dict set latency $pin [late_arrival $pin]
+          }
+        }
+      }
+    }
     set clock_mean [mean [dict values $latency]]
+    # A gated tree that is late or early as a whole moves at its gate
+    set entries {}
+    set whole {}
+    foreach head [lrange $heads 1 end] {
+      set values {}
+      foreach branch [register_branches $head] {
+        lappend values {*}[register_latencies $branch]
+      }
+      if {![llength $values]} {
+        continue
+      }
+      if {[tcl::mathfunc::min {*}$values] > $clock_mean + 0.2} {
+        lappend entries [list late net $head [expr {[mean $values] - $clock_mean}]]
+        lappend whole {*}[register_branches $head]
+      } elseif {[tcl::mathfunc::max {*}$values] < $clock_mean - 0.2} {
+        lappend entries [list early net $head [expr {$clock_mean - [mean $values]}]]
+        lappend whole {*}[register_branches $head]
+      }
+    }
+    foreach branch $branches {
+      if {$branch ni $whole} {
+        lappend entries {*}[outliers $branch $clock_mean]
+      }
+    }
+    foreach pin $mixed_pins {
+      set value [dict get $latency $pin]
+      if {$value > $clock_mean + 0.2} {
+        lappend entries [list late pin $pin [expr {$value - $clock_mean}]]
+      } elseif {$value < $clock_mean - 0.2} {
+        lappend entries [list early pin $pin [expr {$clock_mean - $value}]]
+      }
+    }
 
     # Timing may not be asked between odb edits, so every decision is
     # taken before the first edit.
     set added [dict create]
-    foreach branch $branches {
-      foreach entry [outliers $branch $clock_mean] {
-        lassign $entry kind what item excess
-        if {$kind eq "early"} {
-          lappend delays [list $what $item [expr {int($excess / $delay_step + 0.5)}]]
+    foreach entry $entries {
+      lassign $entry kind what item excess
+      if {$kind eq "early"} {
+        lappend delays [list $what $item [expr {int($excess / $delay_step + 0.5)}]]
+        continue
+      }
+      # Pin to move
+      if {$what eq "pin"} {
+        set pin $item
+      } else {
+        set head [[driver_of $item] getInst]
+        set pin  [$head findITerm [expr {[is_gate $head] ? "CLK" : "A"}]]
+      }
+      set now [late_arrival $pin]
+      lassign [[$pin getInst] getLocation] pin_x pin_y
+      set best ""
+      set net [$pin getNet]
+      while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+          break
+        }
+        set net   [[[$driver getInst] findITerm A] getNet]
+        set above [driver_of $net]
+        set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+        if {$above eq "" || $loads >= 8 || ![same_side $pin $above]} {
           continue
         }
-        # Pin to move
-        set pin [expr {$what eq "pin" ? $item : [[[driver_of $item] getInst] findITerm A]}]
-        set now [late_arrival $pin]
-        lassign [[$pin getInst] getLocation] pin_x pin_y
-        set best ""
-        set net [$pin getNet]
-        while {1} {
-          set driver [driver_of $net]
-          if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-            break
-          }
-          set net   [[[$driver getInst] findITerm A] getNet]
-          set above [driver_of $net]
-          set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-          if {$above eq "" || $loads >= 8} {
-            continue
-          }
-          lassign [[$above getInst] getLocation] x y
-          set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-          if {$length > 150} {
-            continue
-          }
-          set gain   [expr {$now - [late_arrival $above] - 0.00025 * $length}]
-          set error  [expr {abs($gain - $excess)}]
-          if {$best eq "" || $error < [lindex $best 0]} {
-            set best [list $error $net]
-          }
+        lassign [[$above getInst] getLocation] x y
+        set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$length > 150} {
+          continue
         }
-        if {$best ne ""} {
-          lappend moves [list $pin [lindex $best 1]]
-          dict incr added [lindex $best 1]
+        set gain   [expr {$now - [late_arrival $above] - 0.00025 * $length}]
+        set error  [expr {abs($gain - $excess)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $net]
         }
+      }
+      if {$best ne ""} {
+        lappend moves [list $pin [lindex $best 1]]
+        dict incr added [lindex $best 1]
       }
     }
   }
@@ -485,6 +732,9 @@ for {set round 0} {$round < 2} {incr round} {
     }
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
+      if {$what eq "pin"} {
+        set where [list -net [get_nets -of_objects [sta_pin $item]] -load_pins [sta_pin $item]]
+      }
       insert_buffer -buffer_cell $delay_cell {*}$where \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clock_delay_$delay_count -net_name clock_delay_net
@@ -579,6 +829,33 @@ foreach inst [$block getInsts] {
   puts "macro [$inst getName]: [llength $ancestors] nets above, hung on [$chosen getName]"
   incr macro_count
 }
+
+# Buffers left without loads once their registers and macros were hung
+# elsewhere, and then the buffers that fed only those
+set unloaded {}
+while {1} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        lappend found $inst
+      }
+    }
+  }
+  if {![llength $found]} {
+    break
+  }
+  foreach inst $found {
+    set net [[$inst findITerm X] getNet]
+    lappend unloaded [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "buffers without loads removed: [llength $unloaded]"
 
 # Repeaters on long macro branches
 estimate_parasitics -placement
@@ -697,6 +974,7 @@ foreach gate $root_gates {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [corner_arrival [$gate findITerm CLK] slow]]
 }
 puts $report "fanout splits: $split_count, delay buffers: $delay_count, macro clock buffers: $macro_count"
+puts $report "band roots: $band_buffer_count, leaf drivers moved into their band: $regional_moves, band siblings: $regional_siblings, leaves left crossing: [llength $regional_left], buffers without loads removed: [llength $unloaded]"
 close $report
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/4_cts.rpt

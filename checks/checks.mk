@@ -14,9 +14,8 @@ TYPICAL_LIBS := --liberty $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 FINAL_NETLIST := $(BUILD)/6_final.v
 FINAL_ODB     := $(BUILD)/6_final.odb
 
-# The flow extracts one process corner and writes it under each timing
-# corner's name, so the slow file holds the wires for the typical corner too.
-FINAL_SPEF := $(BUILD)/6_final_slow.spef
+# Nominal extraction for the typical corner's power
+FINAL_SPEF := $(BUILD)/6_final_typ.spef
 
 .PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
         check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power \

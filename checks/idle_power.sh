@@ -7,7 +7,7 @@ set -u
 
 netlist=${NETLIST:-build/chert_roi/6_final.v}
 database=${POWER_ODB:-build/chert_roi/6_final.odb}
-parasitics=${POWER_SPEF:-build/chert_roi/6_final_slow.spef}
+parasitics=${POWER_SPEF:-build/chert_roi/6_final_typ.spef}
 out=${CHECK_OUT:-build/checks}/idle_power
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 platform=${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2

@@ -2,11 +2,6 @@
 # eco.tcl : timing ECO on the routed database
 # ============================================================================
 
-# Reads the routed database and its extraction (eco_extract.tcl), repairs
-# what is left at either corner, and routes the touched nets again. With
-# nothing to repair, the routed database passes through unchanged. The
-# finishing stage then fills, extracts and writes the final views.
-
 set build $::env(BUILD)
 
 set_thread_count 4
@@ -29,10 +24,10 @@ set_global_routing_layer_adjustment Metal5 0.10
 # Parasitics
 # ============================================================================
 
-# Placed wires for new nets, the extraction for every routed one. ECO_SPEF
-# may name another extraction of each corner, with %s for the corner, such
-# as sign-off's own.
-set spef_pattern $build/5_3_eco_input.spef
+# Placed wires for new nets, the extraction of each corner for every routed
+# one. ECO_SPEF may name other extractions, with %s for the corner, such as
+# sign-off's own.
+set spef_pattern $build/5_3_eco_input_%s.spef
 if {[info exists ::env(ECO_SPEF)]} {
   set spef_pattern $::env(ECO_SPEF)
 }
@@ -61,9 +56,12 @@ sta::worst_slack_cmd max
 set before_summary [eco_summary "before"]
 puts "eco: $before_summary"
 
-# Margins that the repair works to, and below which the stage edits
-set setup_margin 0.05
-set hold_margin  0.05
+# Margins that the repair works to, and below which the stage edits. Hold
+# repair times the nets that it adds on placed estimates, and their routed
+# wires have taken up to 30 ps of fast-corner hold back, so it works to
+# 0.1 ns.
+set setup_margin 0.10
+set hold_margin  0.10
 set needed 0
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
@@ -75,20 +73,38 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   set needed 1
 }
 
-# Register clock pins over the clock slew target at either corner. The
-# sign-off bar is 150 ps at the typical corner; the slow corner's slew is
-# 1.16 to 1.29 times the typical one on this tree, so 150 ps at the slow
-# corner leaves room.
-set clock_slew_target 0.150
-set slow_clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $clock_slew_target} {
-    lappend slow_clock_pins $pin
+# Cells whose outputs drive no pin
+proc loadless_cells {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      incr loads [llength [$net getBTerms]]
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$outputs > 0 && $loads == 0} {
+      lappend found $inst
+    }
   }
+  return $found
 }
-puts "eco: [llength $slow_clock_pins] register clock pins over $clock_slew_target ns"
-if {[llength $slow_clock_pins] > 0} {
+if {[llength [loadless_cells $block]] > 0} {
   set needed 1
 }
 
@@ -141,133 +157,41 @@ if {[file exists flow/eco_hold_pins.txt]} {
   close $file
 }
 
-# Clock leaves. The tree builder clusters sinks without regard to the
-# macros, so some leaf nets join registers above and below an accumulator
-# macro, or lie on the far side of one from their buffer, and the router
-# takes them round the macro (1.6 mm of wire for a net whose pins span
-# 125 x 246 um). Each such net's loads are grouped, with groups more than 100 um
-# apart kept separate (a macro is 137 um tall), and each group that lies
-# over 60 um from the driver gets its own buffer at its centre.
-set leaf_count 0
-set leaf_nets [dict create]
-foreach pin $slow_clock_pins {
-  set sta_net [get_nets -of_objects $pin]
-  set net [sta::sta_to_db_net $sta_net]
-  dict set leaf_nets [$net getName] [list $net $sta_net]
-}
-dict for {net_name nets} $leaf_nets {
-  lassign $nets net sta_net
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    set entry [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[$iterm isOutputSignal]} {
-      set driver $entry
-    } else {
-      lappend loads $entry
-    }
-  }
-  if {$driver eq ""} {
-    puts "eco: clock net $net_name has no driver, left as it is"
-    continue
-  }
-  # Single-linkage groups at 100 um
-  set groups {}
-  foreach load $loads {
-    set joined {}
-    set rest {}
-    foreach group $groups {
-      set near 0
-      foreach member $group {
-        if {abs([lindex $member 0] - [lindex $load 0]) + abs([lindex $member 1] - [lindex $load 1]) <= 100.0} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        lappend joined {*}$group
-      } else {
-        lappend rest $group
-      }
-    }
-    lappend joined $load
-    set groups [concat $rest [list $joined]]
-  }
-  set handled 0
-  foreach group $groups {
-    set sx 0.0
-    set sy 0.0
-    foreach member $group {
-      set sx [expr {$sx + [lindex $member 0]}]
-      set sy [expr {$sy + [lindex $member 1]}]
-    }
-    set cx [expr {$sx / [llength $group]}]
-    set cy [expr {$sy / [llength $group]}]
-    if {abs($cx - [lindex $driver 0]) + abs($cy - [lindex $driver 1]) <= 60.0} {
-      continue
-    }
-    set pins {}
-    foreach member $group {
-      lappend pins [get_pins [lindex $member 2]]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins $pins \
-      -location [list $cx $cy] -buffer_name eco_clkleaf_$leaf_count -net_name eco_clkleaf_net
-    puts [format "eco: clock net %s: %d loads at (%.1f, %.1f) get eco_clkleaf_%d, driver at (%.1f, %.1f)" \
-      $net_name [llength $group] $cx $cy $leaf_count [lindex $driver 0] [lindex $driver 1]]
-    # The new buffer takes the leaf driver's own input, so that its group
-    # keeps the latency that it had, where the parent net has room
-    set first_load [lindex [lindex $group 0] 2]
-    set load_iterm [$block findITerm $first_load]
-    set new_inst ""
-    foreach iterm [[$load_iterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set new_inst [$iterm getInst]
-      }
-    }
-    set driver_inst [$block findInst [file dirname [lindex $driver 2]]]
-    if {$new_inst ne "" && $driver_inst ne "NULL" && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
-      set parent [[$driver_inst findITerm A] getNet]
-      set parent_loads 0
-      foreach iterm [$parent getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr parent_loads
-        }
-      }
-      if {$parent_loads < 8} {
-        set input [$new_inst findITerm A]
-        $input disconnect
-        $input connect $parent
-        puts [format "eco:   %s hung on %s (%d loads before)" [$new_inst getName] [$parent getName] $parent_loads]
-      }
-    }
-    incr leaf_count
-    incr handled
-  }
-  if {!$handled} {
-    puts "eco: clock net $net_name has every load group within 60 um of its driver, left as it is"
-  }
-}
-
-# The timer kept the old slews below some new clock buffers until its
-# delays were invalidated (seen on this block: sinks read 0.26 ns behind a
-# buffer that drives 0.04 ns). sta::network_changed is not used: after it
-# every slack read infinite and the repair below found nothing. The
-# parasitics are set again as above.
-if {$leaf_count > 0} {
-  sta::delays_invalid
-  sta::arrivals_invalid
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [format $spef_pattern $corner]
-  }
-}
-
 # Repair at both corners. The margins keep the macro pins, whose Liberty
 # limit is 0.6 ns, clear of sign-off's derated bar.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin
+
+# Buffers and inverters that drive nothing are removed, whether repair or
+# the clock tree left them, and their drivers are checked again. Any other
+# cell without loads stops the stage.
+set removed_count 0
+set loadless [loadless_cells $block]
+while {[llength $loadless] > 0} {
+  foreach inst $loadless {
+    set master [[$inst getMaster] getName]
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      error "[$inst getName] ($master) drives nothing after the repair"
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    puts "eco: [$inst getName] ($master) drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed_count
+  }
+  set loadless [loadless_cells $block]
+}
 
 # Only new and resized cells move
 set changed_cells {}
@@ -359,5 +283,5 @@ write_db $build/5_3_eco.odb
 set report [open $build/5_3_eco.rpt w]
 puts $report "eco: $before_summary"
 puts $report "eco: [eco_summary after]  (touched nets on placed estimates)"
-puts $report "eco: [llength $changed_cells] cells changed, [dict size $touched] nets routed again, $leaf_count clock-leaf buffers, $eco_count delay cells from flow/eco_hold_pins.txt"
+puts $report "eco: [llength $changed_cells] cells changed, [dict size $touched] nets routed again, $removed_count cells without loads removed, $eco_count delay cells from flow/eco_hold_pins.txt"
 close $report

@@ -32,13 +32,20 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 # Parasitics
 # ============================================================================
 
-# The platform's rules hold one process corner, so both timing corners take
-# the same extracted wires and differ by their Liberty alone.
+# The platform's rules are nominal only, so each corner scales the extracted
+# capacitance, ground and coupling alike, and keeps the resistance, as in
+# eco_extract.tcl. Slow takes 1.12 and fast 0.88. Each adjust_rc factor
+# applies to the extracted values, not to those of the previous call.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef $build/6_final_$corner.spef
-}
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/6_final_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+write_spef $build/6_final_fast.spef
+
+# Nominal wires for the power figures at the typical corner
+adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+write_spef $build/6_final_typ.spef
 
 # ============================================================================
 # Final timing

@@ -223,7 +223,7 @@ name    = "idle_power_load_activity"
 build   = "bash checks/faults/force_idle_activity.sh"
 command = "make check-idle-power"
 says    = "unarmed idle at"
-needs   = ["build/chert_roi/6_final.v", "build/chert_roi/6_final.odb", "build/chert_roi/6_final_slow.spef"]
+needs   = ["build/chert_roi/6_final.v", "build/chert_roi/6_final.odb", "build/chert_roi/6_final_typ.spef"]
 
 # ============================================================================
 # Hand-off views

@@ -20,5 +20,7 @@ views: gds
 	$(call stage,7_2_shift_fast,$(VIEW_SDC_INPUTS) constraints/shift.sdc,openroad -version,VIEW_MODE=shift VIEW_CORNER=fast $(OPENROAD) flow/views_sdc.tcl)
 	$(call stage,7_3_liberty_slow,$(BUILD)/7_2_func_slow.stamp flow/views_liberty.tcl,openroad -version,VIEW_CORNER=slow $(OPENROAD) flow/views_liberty.tcl)
 	$(call stage,7_3_liberty_fast,$(BUILD)/7_2_func_fast.stamp flow/views_liberty.tcl,openroad -version,VIEW_CORNER=fast $(OPENROAD) flow/views_liberty.tcl)
+	$(call stage,7_4_latency_slow,$(BUILD)/6_final.stamp flow/views_load.tcl flow/views_latency.tcl constraints/func.sdc,openroad -version,VIEW_CORNER=slow $(OPENROAD) flow/views_latency.tcl)
+	$(call stage,7_4_latency_fast,$(BUILD)/6_final.stamp flow/views_load.tcl flow/views_latency.tcl constraints/func.sdc,openroad -version,VIEW_CORNER=fast $(OPENROAD) flow/views_latency.tcl)
 	@echo "views: $(BUILD)/6_final.gds, chert_roi.lef, chert_roi_{slow,fast}.lib, 6_final.v, chert_roi_power.v,"
 	@echo "       6_final_{slow,fast}.spef, chert_roi_{func,shift}_{slow,fast}.sdc"

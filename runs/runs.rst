@@ -12,32 +12,41 @@ and the specification's uncertainty. Before the clock tree the clocks are
 ideal. Overflow is the global router's total, and area is the standard-cell
 area after the stage. A record of each run is in the file named.
 
-======  ========  ===============  ========  ========  =========  ========  =====  ===========  =========================
-run     commit    stage reached    WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)   record
-======  ========  ===============  ========  ========  =========  ========  =====  ===========  =========================
-S1      scratch   detailed place   +0.238    0         -0.412     20        n/a    not kept     placement_first.rst
-R1      4d7c262   detailed place   +0.619    0         -0.398     0         n/a    589,324      placement_first.rst
-S3      scratch   detailed place   +0.643    0         not kept   918       n/a    not kept     synthesis_lanes.rst
-B1      scratch   global route     +0.572    0         -0.804     177       n/a    621,706      clock_tree_route.rst
-B2      scratch   global route     +0.551    0         -0.213     0         n/a    not kept     clock_tree_route.rst
-B3      f699bb9   clock tree       +0.551    0         +0.035     n/a       n/a    621,421      clock_tree_route.rst
-G1      scratch   global route     +0.114    0         -0.138     0         n/a    not kept     routing.rst
-D1      scratch   detailed route   -1.123    -3.593    -0.119     0         0      not kept     routing.rst
-G2      scratch   global route     -0.589    -0.760    -0.003     0         n/a    not kept     routing.rst
-G3      1d7e743   global route     +0.516    0         +0.063     0         n/a    not kept     routing.rst
-D2      1d7e743   detailed route   +0.673    0         +0.010     n/a       0      not kept     routing.rst
-F1      1d7e743   sign-off         +0.504    0         -0.002     n/a       0      650,320      routing.rst
-F1b     scratch   sign-off         +0.507    0         +0.034     n/a       0      650,690      routing.rst
-F2      384494c   sign-off         +0.501    0         +0.029     n/a       0      651,537      routing.rst
-E2      872479d   partial sign-off +0.517    0         +0.007     n/a       n/a    651,670      routing.rst
-======  ========  ===============  ========  ========  =========  ========  =====  ===========  =========================
+======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
+run     commit    stage reached     WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC    area (um2)   record
+======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
+S1      scratch   detailed place    +0.238    0         -0.412     20        n/a    not kept     placement_first.rst
+R1      4d7c262   detailed place    +0.619    0         -0.398     0         n/a    589,324      placement_first.rst
+S3      scratch   detailed place    +0.643    0         not kept   918       n/a    not kept     synthesis_lanes.rst
+B1      scratch   global route      +0.572    0         -0.804     177       n/a    621,706      clock_tree_route.rst
+B2      scratch   global route      +0.551    0         -0.213     0         n/a    not kept     clock_tree_route.rst
+B3      f699bb9   clock tree        +0.551    0         +0.035     n/a       n/a    621,421      clock_tree_route.rst
+G1      scratch   global route      +0.114    0         -0.138     0         n/a    not kept     routing.rst
+D1      scratch   detailed route    -1.123    -3.593    -0.119     0         0      not kept     routing.rst
+G2      scratch   global route      -0.589    -0.760    -0.003     0         n/a    not kept     routing.rst
+G3      1d7e743   global route      +0.516    0         +0.063     0         n/a    not kept     routing.rst
+D2      1d7e743   detailed route    +0.673    0         +0.010     n/a       0      not kept     routing.rst
+F1      1d7e743   sign-off          +0.504    0         -0.002     n/a       0      650,320      routing.rst
+F1b     scratch   sign-off          +0.507    0         +0.034     n/a       0      650,690      routing.rst
+F2      384494c   sign-off          +0.501    0         +0.029     n/a       0      651,537      routing.rst
+E2      872479d   partial sign-off  +0.517    0         +0.007     n/a       n/a    651,670      routing.rst
+G4      scratch   global route      +0.173    0         +0.097     0         n/a    not kept     closure.rst
+X1      scratch   partial sign-off  +0.501    0         +0.090     n/a       n/a    not kept     closure.rst
+P1      scratch   partial sign-off  n/a       n/a       n/a        n/a       n/a    n/a          closure.rst
+F3      6356162   sign-off          +0.517    0         +0.007     n/a       0      651,667      closure.rst
+C1      c98ff88   sign-off          +0.245    0         +0.086     n/a       0      660,413      closure.rst
+======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
-S1, S3, B1, B2, G1, D1, G2 and F1b ran from scratch copies of the scripts,
-so they have no commit. E2 ran the script of its commit by hand, with
-``signoff --only`` on nine checks. From B1 on, WNS and hold are after the clock tree
+S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
+scripts, so they have no commit; G4 is the clock tree later committed in
+``bff3020`` (run K4 of ``runs/closure.rst``) taken to global route, and X1
+the ECO and finishing scripts of ``9305db0`` on run F1's routed database. E2
+ran the script of its commit by hand, with ``signoff --only`` on nine
+checks, X1 with five, and P1 is ``signoff --only power,ir`` on E2's final
+database. From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure
 before hold repair. At global route (G) they come from the router's
-estimate, after detailed route (D) from the flow's extraction, and in the
+estimate,  after     detailed route    (D) from the flow's extraction, and in the
 sign-off rows (F) from ``signoff`` itself: WNS is its worst setup slack and
 hold its worst hold slack over both modes and all its corners, and area its
 standard-cell area. The hold column is the worse of the slow and fast

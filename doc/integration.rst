@@ -17,8 +17,9 @@ the interface specification. These notes give what the chip needs to place,
 power, clock, constrain and test the block.
 
 Figures that come from a run name it. Unless a section says otherwise, they
-come from run F2 (commit ``384494c``), the last whole sign-off. That run did
-not give SIGNOFF PASS, and section 12 lists what is not signed off.
+come from run C1, the closing whole sign-off (``make signoff`` in a fresh
+checkout of commit ``c98ff88``). Section 12 gives its verdict and lists what
+the sign-off does not judge.
 
 2 Outline and origin
 ====================
@@ -42,10 +43,10 @@ die edge, and the supply straps span the core height (section 3).
 3 Pins
 ======
 
-The tables of this section are generated from the final DEF of run F2 by
-``flow/pin_table.py`` and are not edited by hand. They are written again,
-in place of the marked block, with ``python3 flow/pin_table.py
-build/chert_roi/6_final.def doc/integration.rst``.
+The tables of this section are generated from the final DEF of run C1
+(commit ``c98ff88``) by ``flow/pin_table.py`` and are not edited by hand.
+They are written again, in place of the marked block, with ``python3
+flow/pin_table.py build/chert_roi/6_final.def doc/integration.rst``.
 
 .. pin tables begin: written by flow/pin_table.py from the final DEF, not edited by hand
 
@@ -132,11 +133,8 @@ via stacks       from each Metal1 rail and Metal5 strap up to TopMetal1
 The block's static IR drop is judged by the sign-off from ideal supplies at
 the TopMetal1 pins, against a limit of 3% on each rail. The sign-off takes
 the power for it over the full-load span of the workload run (section 11).
-Over that span the drop was 0.107% (1.28 mV) in run P1, a partial sign-off
-of the final database of run E2 with only the power and IR-drop checks.
-Run F2 gave 0.105% (1.26 mV), from the power averaged over the whole
-workload run. The chip's own drop down to the block's pins adds to the
-block's.
+Over that span run C1 gave 0.116% (1.39 mV) on VSS and 0.107% (1.28 mV) on
+VDD. The chip's own drop down to the block's pins adds to the block's.
 
 5 Keep-outs and layers left to the chip
 =======================================
@@ -183,21 +181,26 @@ The jitter of the chip's clocks must fit within the setup uncertainty. Each
 clock pin is timed as driven by ``sg13g2_buf_4``.
 
 The insertion delays from each clock pin to the clock pins of the registers
-and of the macros are listed below for run F2. They were
-measured on its final database with the flow's extraction and without the 5%
-derate. The last column is the sign-off's mean clock arrival, from its own
-extraction of each corner, from which the port budgets of section 8 count.
+and of the macros are listed below for run C1. They were measured on its
+final database with the slow and fast parasitics of section 10, without
+the 5% derate, in a session with one corner alone loaded. ``make views``
+writes them to ``chert_roi_latency_slow.txt`` and
+``chert_roi_latency_fast.txt`` in the build folder. Run C1 predates that
+stage, so the stage's script was run on its database afterwards. Each
+figure is the latest rising arrival at a clock pin, and the twelve macro
+pins are the clock pins of the four single-port and the four two-port
+macros.
 
-=======  ===========  ===========================  ===============  ==============
-corner   clock        registers min / mean / max   macros min, max  sign-off mean
-=======  ===========  ===========================  ===============  ==============
-slow     ``clk``      2.611 / 2.911 / 3.458 ns     2.417, 2.769 ns  2.995 ns
-slow     ``reg_clk``  0.678 / 0.731 / 0.745 ns                      0.741 ns
-typical  ``clk``      1.689 / 1.882 / 2.274 ns     1.563, 1.782 ns  1.882 ns
-typical  ``reg_clk``  0.428 / 0.465 / 0.475 ns                      0.465 ns
-fast     ``clk``      1.163 / 1.297 / 1.597 ns     1.080, 1.217 ns  1.258 ns
-fast     ``reg_clk``  0.293 / 0.315 / 0.322 ns                      0.311 ns
-=======  ===========  ===========================  ===============  ==============
+=======  ===========  ==========  =====  =========  =========  =========
+corner   clock        sinks       count  min (ns)   mean (ns)  max (ns)
+=======  ===========  ==========  =====  =========  =========  =========
+slow     ``clk``      registers   3,319  3.095      3.458      3.772
+slow     ``clk``      macro pins  12     2.947      3.034      3.145
+slow     ``reg_clk``  registers   92     0.688      0.742      0.755
+fast     ``clk``      registers   3,319  1.274      1.428      1.552
+fast     ``clk``      macro pins  12     1.251      1.264      1.293
+fast     ``reg_clk``  registers   92     0.291      0.311      0.317
+=======  ===========  ==========  =====  =========  =========  =========
 
 The eight macros sit on ``clk`` and are clocked early on purpose, because
 their long input hold times at the slow corner would otherwise need long
@@ -273,7 +276,7 @@ at 1.
 
 Every flop is a scan flop on one of eight chains, and each chain stays in
 one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run F2 are listed below.
+chains of run C1, from its scan stitching report, are listed below.
 
 =======  ===========  =====  =============================
 chain    clock        flops  ports
@@ -306,30 +309,46 @@ all eight macros.
 ========
 
 The views handed to the chip are listed below with their corners and the
-make target that builds them. The GDS, the netlist, the SPEF files and the
-power figures are written to ``build/chert_roi``. The other views are
-written by ``make views``, under the names that the target gives them.
+make target that writes them. Every file is written to the build folder
+(``build/chert_roi``) under the name given.
 
-=============================  ==========================  ====================================  ====================
-view                           corners                     content                               make target
-=============================  ==========================  ====================================  ====================
-GDS (``6_final.gds``)          none                        layout with the kit's SRAM macros,    ``make gds``
-                                                           no metal fill
-LEF abstract                   none                        outline, pins, obstructions           ``make views``
-Liberty timing models          slow, fast                  one file for each corner, each        ``make views``
-                                                           written in a session with that
-                                                           corner alone loaded
-scan netlist (``6_final.v``)   none                        final gate-level netlist with scan    ``make finish``
-                                                           flops and chains
-power-connected netlist        none                        the same netlist with ``VDD`` and     ``make views``
-                                                           ``VSS`` on every cell and macro
-SPEF (``6_final_slow.spef``,   slow, fast                  parasitics of the final layout        ``make finish``
-``6_final_fast.spef``)
-SDC                            slow, fast for each of      stand-alone constraints, with the     ``make views``
-                               ``func`` and ``shift``      port budgets resolved for the corner
-power figures                  typical                     section 11                            ``make power-figures``
-(``power_figures.txt``)
-=============================  ==========================  ====================================  ====================
+===================================  ==========  ==========================================  ========================
+file                                 corner      content                                     make target
+===================================  ==========  ==========================================  ========================
+``6_final.gds``                      none        layout with the SRAM macros, no metal fill  ``make gds``
+``chert_roi.lef``                    none        abstract with outline, pins, obstructions   ``make views``
+``chert_roi_slow.lib``               slow        Liberty timing model                        ``make views``
+``chert_roi_fast.lib``               fast        Liberty timing model                        ``make views``
+``6_final.v``                        none        final gate-level netlist with scan flops    ``make finish``
+                                                 and chains
+``chert_roi_power.v``                none        the same netlist with ``VDD`` and ``VSS``   ``make views``
+                                                 on every cell and macro
+``6_final_slow.spef``                slow        parasitics, capacitance times 1.12          ``make finish``
+``6_final_fast.spef``                fast        parasitics, capacitance times 0.88          ``make finish``
+``6_final_typ.spef``                 typical     parasitics as extracted                     ``make finish``
+``chert_roi_func_slow.sdc``          slow        stand-alone constraints of ``func``         ``make views``
+``chert_roi_func_fast.sdc``          fast        stand-alone constraints of ``func``         ``make views``
+``chert_roi_shift_slow.sdc``         slow        stand-alone constraints of ``shift``        ``make views``
+``chert_roi_shift_fast.sdc``         fast        stand-alone constraints of ``shift``        ``make views``
+``chert_roi_latency_slow.txt``       slow        clock insertion delays (section 6)          ``make views``
+``chert_roi_latency_fast.txt``       fast        clock insertion delays (section 6)          ``make views``
+``power_figures.txt``                typical     power figures (section 11)                  ``make power-figures``
+===================================  ==========  ==========================================  ========================
+
+Each Liberty model is written in a session with its own corner alone
+loaded, and each SDC file has the port budgets of section 8 resolved as
+numbers for its corner, so it reads nothing from outside.
+
+The GDS contains the layout of the SRAM macros in full, copied from the
+kit's files and not referenced. Twelve edge, corner and tap cells of the
+SRAM libraries are empty in the kit's own files and stay empty. 37 sub-cells
+appear in both SRAM files under the same name, and each is merged into one
+cell that holds every shape twice, as identical copies.
+
+The parasitics come from one OpenRCX extraction of the final layout. The
+slow and fast files scale its ground and coupling capacitance by 1.12 and
+0.88 and keep its resistance, which matches the corners that the sign-off
+extracts for itself. The typical file is the nominal extraction.
 
 The corners are listed below. The standard cells and the macros are
 characterised at slightly different fast temperatures, and the fast views
@@ -343,17 +362,12 @@ typical    ``typ_1p20V_25C``                         ``typ_1p20V_25C``
 fast       ``fast_1p32V_m40C``                       ``fast_1p32V_m55C``
 =========  ========================================  ==================================
 
-The flow's extraction has one nominal corner, and the two SPEF files hold the
-same parasitics under the two corner names. The slow and fast views therefore
-differ by their Liberty alone. The sign-off command extracts its own
-corners, with the capacitance scaled by 1.12 and 0.88 of the nominal.
-
 11 Power
 ========
 
 The power of the block in its three usual states is listed below. It was
-measured on the final netlist of run F2 with its extracted parasitics, at
-the typical corner (``typ_1p20V_25C``, 1.20 V, 25 C), by ``make
+measured on the final netlist of run C1 with its typical parasitics, at the
+typical corner (``typ_1p20V_25C``, 1.20 V, 25 C), by ``make
 power-figures``. The activity comes from the testbench's workload run on
 that netlist, in one window for each state. Full load is the sustained span
 of back-to-back 64 x 64 images with ``res_ready`` held high. In both idle
@@ -365,9 +379,9 @@ SRAMs.
 ==============  ==========  ==========  ==========  ==================
 state           cells       macros      total       cells of full load
 ==============  ==========  ==========  ==========  ==================
-full load       51.10 mW    50.45 mW    101.55 mW   100%
-idle, unarmed   2.74 mW     0.004 mW    2.74 mW     5.4%
-idle, armed     2.74 mW     0.004 mW    2.74 mW     5.4%
+full load       52.081 mW   50.449 mW   102.529 mW  100%
+idle, unarmed   2.831 mW    0.004 mW    2.835 mW    5.4%
+idle, armed     2.832 mW    0.004 mW    2.835 mW    5.4%
 ==============  ==========  ==========  ==========  ==================
 
 In both idle states the three root clock gates are off, and what remains is
@@ -378,40 +392,31 @@ glitch power is left out.
 
 The sign-off judges its own power figure over the same full-load span of
 the workload run, between the testbench's ``load_start_ns`` and
-``load_end_ns`` marks, and run P1 (section 4) gave 101.81 mW over that
-span. Run F2 was signed off with the power averaged over the whole workload
-run of 1.62 ms, most of which loads the tables through the register port,
-and its figure of 5.03 mW is therefore neither the full-load nor the idle
-figure.
+``load_end_ns`` marks. Run C1 gave 102.87 mW over that span at the typical
+corner, with the sign-off's own extraction (macros 50.57 mW, clock
+14.00 mW).
 
-12 What is not signed off
-=========================
+12 Sign-off state
+=================
 
-Run F2 gave SIGNOFF FAIL on one item, and some properties are not judged by
-the sign-off at all. Both are listed below with their figures.
+Run C1 gave SIGNOFF PASS: all 30 checks that apply passed in both modes at
+every corner, none was pending, and the project's own checks passed on the
+same products. Its worst setup slack is +0.245 ns (func, slow corner), its
+worst hold slack +0.086 ns (fast corner), and its port-register clock skew
+0.315 ns against 0.5 ns. The release of the block is a later step and has
+not been made.
+
+Some properties are not judged by the sign-off at all. They are listed below.
 
 ==================================  ==========================================  ==========================
 item                                figure                                      state
 ==================================  ==========================================  ==========================
-clock skew at the port registers    0.581 ns after the mean at                  failed in run F2
-of ``clk``, slow corner, ``func``   ``output_buffer.spare[45]``, against at
-                                    most 0.5 ns, 1 of 289 port registers
-the same item after the change of   0.377 ns, with the fast hold slack down     passed in run E2, a
-commit ``872479d``                  to +0.007 ns                                partial sign-off of nine
-                                                                                checks
-static IR drop at full load         about 2.1%, estimated from the drop of      not judged, run F2 took
-                                    section 4 scaled by the ratio of the full-  its activity from the
-                                    load power to the sign-off's power figure   whole workload run
-                                    (section 11)
 metal density                       no metal fill drawn                         not judged by the drc
                                                                                 check, left to the chip
-extraction corners                  one nominal extraction under both SPEF      the sign-off extracts its
-                                    names                                       own corners
 glitch power                        not in the figures of section 11            not measured
 SRAM macro layouts                  the kit's cells, taken as black boxes       not checked inside by drc
                                                                                 or lvs
 ==================================  ==========================================  ==========================
 
 The block is signed off when one whole sign-off run gives SIGNOFF PASS and
-the project's own checks pass. The figures of these notes will then be taken
-from that run.
+the project's own checks pass.

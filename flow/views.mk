@@ -23,4 +23,4 @@ views: gds
 	$(call stage,7_4_latency_slow,$(BUILD)/6_final.stamp flow/views_load.tcl flow/views_latency.tcl constraints/func.sdc,openroad -version,VIEW_CORNER=slow $(OPENROAD) flow/views_latency.tcl)
 	$(call stage,7_4_latency_fast,$(BUILD)/6_final.stamp flow/views_load.tcl flow/views_latency.tcl constraints/func.sdc,openroad -version,VIEW_CORNER=fast $(OPENROAD) flow/views_latency.tcl)
 	@echo "views: $(BUILD)/6_final.gds, chert_roi.lef, chert_roi_{slow,fast}.lib, 6_final.v, chert_roi_power.v,"
-	@echo "       6_final_{slow,fast}.spef, chert_roi_{func,shift}_{slow,fast}.sdc"
+	@echo "       6_final_{slow,fast,typ}.spef, chert_roi_{func,shift}_{slow,fast}.sdc, chert_roi_latency_{slow,fast}.txt"

@@ -4,44 +4,49 @@ Chert-ROI is the camera region-of-interest readout engine of a neutral-atom
 array controller. It corrects each pixel of a region of up to 64 x 64 pixels
 for offset and gain, adds it with a signed weight into the 32-bit sums of the
 covering sites of a 16 x 16 atom array, and sends the 256 sums, four per
-result, after each image. It is one flat block in IHP SG13G2 at 106 MHz, with
-four correction lanes, about 40,600 standard cells at synthesis and eight SRAM
-macros. The specification, the interface specification and the design review
-are in `doc/`, the run records in `runs/`.
+result, after each image. It is one flat hard block in IHP SG13G2 at 106 MHz,
+with four correction lanes and eight SRAM macros. The specification, the
+interface specification, the integration notes and the design review are in
+`doc/`, the run records in `runs/`.
 
-The block is **not signed off** (see the verdict below). The flow runs from
-RTL to GDS with `make signoff`: synthesis, floorplan, scan, power grid,
-placement, clock tree, global and detailed routing, an ECO stage, fill,
-extraction and the GDS stream, then the whole `signoff run` and the
-project's own checks.
+The block is **signed off**: run C1, one `make signoff
+SIGNOFF_FLAGS=--record` in a fresh checkout of commit `c98ff88` with an
+empty build folder, gave **SIGNOFF PASS** (30 checks passed, none open) and
+every own check passed. The flow runs from RTL to GDS and the hand-off
+views: synthesis, floorplan on the outline frozen at RTL freeze, scan,
+power grid, placement, a clock tree built band by band round the
+accumulator column, global and detailed routing, a data-path ECO on
+extracted slow and fast parasitics, fill, extraction, the GDS stream and
+`make views`. Release 1.0 is not yet made (see below).
 
 ![Layout of chert_roi](runs/layout.png)
 
 ## Targets against measured results
 
-The figures come from run F2: `make signoff SIGNOFF_FLAGS=--record` in a
-fresh checkout of commit `384494c`. Its stages up to detailed routing were
-copied with their stamps from the build folder of run F1 (a fresh checkout
-of `1d7e743` with an empty build folder), since their inputs were the same,
-so make skipped them; the ECO, finishing, GDS, sign-off and own-check
-stages ran in F2. Timing, power, drop, area and the
-deck results are `signoff`'s own (`runs/signoff_f2.txt`,
-`runs/signoff.csv`); the gating, scan, four-state, floorplan, TopMetal2 and
-idle-power figures come from the own checks that `make signoff` ran on the
-same products. Slacks are the worst over both modes; the setup corner is
-slow (1.08 V, 125 C), the hold corner fast (1.32 V, -40 C). HEAD (`872479d`)
-changes the ECO stage after F2 and has had only a partial sign-off (run E2,
-below).
+The figures come from run C1 (commit `c98ff88`). Timing, power, drop,
+area, size and the deck results are `signoff`'s own
+(`runs/signoff_c1.txt`, `runs/signoff.csv`); the gating, scan, four-state,
+floorplan, TopMetal2, idle-power and view figures come from the own checks
+that `make signoff` ran on the same products. Slacks are the worst over both
+modes; setup is worst at the slow corner (1.08 V, 125 C), hold at the fast
+one (1.32 V, -40 C for the cells, -55 C for the SRAMs). Later commits change
+documents and run records only, apart from one views stage
+(`chert_roi_latency_*.txt`) that C1 did not run. The run record is
+`runs/closure.rst`.
 
-| target                                   | required                          | measured (run F2)                          | state  |
+| target                                   | required                          | measured (run C1)                          | state  |
 |------------------------------------------|-----------------------------------|--------------------------------------------|--------|
-| setup, func and shift, every corner      | 106 MHz (9.433 ns)                | +0.501 ns (func, slow)                     | met    |
-| hold, func and shift, every corner       | met                               | +0.029 ns (func, fast)                     | met    |
-| clock slew at register pins (typical)    | at most 150 ps                    | 119.6 ps                                   | met    |
-| port-register clock skew                 | at most 0.5 ns from the mean      | 0.581 ns, `output_buffer.spare[45]`, 1 of 289 | **missed** |
+| setup, func and shift, every corner      | 106 MHz (9.433 ns)                | +0.245 ns (func, slow)                     | met    |
+| hold, func and shift, every corner       | met                               | +0.086 ns (fast, both modes)               | met    |
+| clock slew at register pins (typical)    | at most 150 ps                    | 60.3 ps                                    | met    |
+| port-register clock skew                 | at most 0.5 ns from the mean      | 0.315 ns (`output_buffer.spare_valid`, slow) | met  |
+| macros clocked early                     | up to 0.5 ns before the register mean | 0.31 to 0.51 ns at the slow corner, 0.14 to 0.18 ns at the fast one (final extraction, no derate) | **0.011 ns over** at one macro pin |
+| die outline, frozen at RTL freeze        | 3,780,000 to 3,790,000 um2        | 2450.88 x 1546.02 um, 3,789,109 um2        | met    |
 | starting utilization                     | 53%                               | 52.86% (core 2431.68 x 1523.34 um)         | met    |
-| static IR drop                           | at most 3% on each rail           | 0.105% (1.26 mV, VDD and VSS from their TopMetal1 pins) | met |
-| idle standard-cell power                 | at most 15% of full load          | 5.4% unarmed and 5.4% armed (2.74 of 51.1 mW, typical corner, final netlist and extraction) | met |
+| size                                     | about 31,000 cells (estimate); ceiling 62,000 | 40,566 at synthesis, 38,347 without buffers and ties, 49,687 placed and final | met |
+| power at full load (typical)             | reported                          | 102.87 mW over the full-load span (cells 52.3, macros 50.6, clock 14.0) | reported |
+| static IR drop at full load              | at most 3% on each rail           | 0.116% (VSS, 1.39 mV), 0.107% (VDD)        | met    |
+| idle standard-cell power                 | at most 15% of full load          | 5.4% unarmed and 5.4% armed, final netlist and extraction | met |
 | flops behind clock gates                 | at least 90%                      | 95.81% (3,268 of 3,411), final netlist     | met    |
 | scan chains                              | eight, each returns its pattern   | six of 474 and one of 475 on clk, 92 on reg_clk, all return; no macro enable while shifting | met |
 | sums against the reference model         | bit-exact                         | ten bench runs pass; gate-level simulation passes | met |
@@ -53,81 +58,64 @@ below).
 | DRC and LVS                              | clean, no waiver                  | 0 DRC violations (density not judged), LVS clean | met |
 | antennas                                 | no violation                      | none                                       | met    |
 | TopMetal2                                | no shape                          | none                                       | met    |
+| hand-off views                           | GDS, LEF, Liberty, netlists, SPEF, SDC per corner | built by `make views`, own check 26 of 26 | met |
 
-Other figures of F2: 49,163 placed cells, 651,537 um2 of standard cells
-(56.5% of the core with the macros), 2,545,634 um of wire and 300,000 vias,
-5.03 mW at the typical corner over the workload (2.30 mW of it clock),
-worst register clock latency 2.99 ns at the slow corner.
-
-## Verdict of the last whole sign-off
-
-Run F2 (`384494c`): **SIGNOFF FAIL**, 29 checks passed, `clocks` failed
-on one item, `port_skew/func/slow_1p08V_125C/clk`: 0.581 ns against at most
-0.5 ns at `output_buffer.spare[45]`. The ECO stage had put a clock buffer
-at that register's group, behind a leaf net routed round accumulator bank
-0, which cured the group's clock slew (313 ps in run F1) but clocked it
-later. The miss stands in `signoff/pending`. Every other check passed in
-both modes at every corner: lock, design, size, structure, placement,
-bench, antenna, grid, parasitics, electrical, slack, crossings, corners,
-equiv, coverage, macros, mutants, constrained, exceptions, sdc, gatesim,
-power, ir, routing, rtl, lvs, drc, goals and faults (nine own-check faults,
-each caught). `record` wrote `runs/signoff.csv`.
-
-HEAD (`872479d`) hangs each clock-leaf buffer on its leaf driver's parent
-net, so that its group keeps its latency. Scratch run E2 ran that script on
-the same routed database, and `signoff run --only clocks,slack,electrical,
-structure,antenna,routing,placement,equiv,macros` passed every item (port
-skew 0.377 ns, clock slew 112 ps, setup +0.517 ns, hold +0.007 ns). No whole
-sign-off has run on HEAD, so the block is not signed off.
-
-## RTL freeze
-
-RTL freeze is declared at commit `c611a26`, the last commit that changed
-`rtl/`. No report of the routed runs asked for an RTL change: the misses of
-run F1 were clock-tree and repair matters, mended in the flow. The fixed
-floorplan at 52.86% starting utilization has a die of 2450.88 x 1546.02 um
-(die_area_um2 3,789,109) and a core of 2431.68 x 1523.34 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+The size row compares the plan's estimate of about 31,000 cells with the
+measured counts: synthesis maps the sums without full adders and the
+specification fixes four lanes, which gives about 40,600 cells
+(`runs/synthesis_lanes.rst`), and repair, clock tree and hold buffers bring
+the placed block to 49,687. The locked limit of 62,000 cells is the size
+ceiling, not a size to reach. Power and IR drop are the sign-off's, taken
+over the workload's full-load span (`load_start_ns` to `load_end_ns`); the
+idle and full-load figures of the integration notes come from
+`make power-figures`. Other figures of C1: 660,413 um2 of standard cells,
+2,510,696 um of wire, register clock latency 3.458 ns (mean, slow corner).
 
 ## Closed and open
 
-Closed: the specification and interface specification, the reference model,
-the full-size RTL at four lanes (frozen), the testbench (ten runs, also
-passing at two lanes with `make bench-lanes2`), coverage and mutants, the
-constraints of both modes, the floorplan and power grid, scan replacement
-and eight chains stitched by location, placement, the clock tree, global and
-detailed routing with no violation, the GDS, and the own checks of
-utilization and floorplan rules, gating, scan shift on the final netlist,
-four-state outputs, idle power on the final netlist with parasitics and
-TopMetal2.
+Closed: the specification, interface specification and integration
+notes, the reference model, the full-size RTL at four lanes (frozen at
+`c611a26`), the testbench, coverage and mutants, the constraints of both
+modes, the frozen floorplan and power grid, scan, placement, the clock tree,
+routing, the ECO, the GDS, the hand-off views and their check, and the own
+checks. RTL freeze stands: no report of the routed runs asked for an RTL
+change.
 
 Open and known weaknesses:
 
-- `clocks` (port skew) of run F2, listed in `signoff/pending`; the change
-  at HEAD that passed it in run E2 needs a whole `make signoff`.
-- The ECO's clock-leaf pass leaves a leaf buffer whose loads all moved
-  driving nothing (no check fails on it), and E2's fast-corner hold slack
-  is only +0.007 ns.
-- The tree builder clusters leaf sinks without regard to the macros; the
-  ECO stage mends the result. Clustering by channel in `flow/cts.tcl` is
-  the cleaner cure and has not been tried.
-- The design is flat, so there is no hierarchy to time across.
-- One mutant survives: the core-side request synchroniser without its reset.
-  It cannot show at the ports while `test_mode` is low, because every core
-  reset spans two `clk` edges that load the reset level through its first
-  stage.
-- The SDC sets no `set_max_transition -clock_path`, so no own script reads
-  clock-tree slews; the clock slew at every register pin is judged by
-  `signoff` (`clocks`).
-- The locked limits give `cells = 62000`, twice the requirements' estimate
-  of about 31,000 standard cells; no check fails because of it. They give
-  no budgets for the scan ports or for shift mode, so
-  `signoff/chert_roi.toml` adds them.
+- Release 1.0 is not made. It needs one `make signoff` without `--record` in
+  a fresh checkout (so that the record check compares against the committed
+  `runs/signoff.csv` of C1) and then `signoff run signoff/chert_roi.toml
+  --release`; neither has run.
+- Setup margin is +0.245 ns, down from +0.501 ns in run F2: the tree built
+  by band is about 0.5 ns deeper and spreads 0.54 ns at the slow corner
+  against 0.31 ns, so the bank registers that capture the macro reads are
+  clocked closer to the macros. The balance passes of `flow/cts.tcl` are
+  coarse (one delay cell at a time, late subtrees moved within 150 um).
+- The earliest macro clock pin arrives 0.511 ns before the register mean
+  at the slow corner, 0.011 ns more than the 0.5 ns that the specification
+  allows for in its macro hold budget (section 14); sign-off hold and
+  setup pass on every macro pin, and the clock-tree stage had it at 0.43 ns
+  on placement estimates.
+- Four clock nets that feed clock-gate inputs still reach across a band of
+  the accumulator column; no register leaf does.
 - The drc check of `signoff` does not judge metal density ("density was not
-  checked"), and no metal fill is drawn (fill cells only).
-- OpenRCX with the platform's rules extracts one nominal corner, written
-  under both corner names; the flow's slow and fast timing differ by their
-  Liberty alone. `signoff` extracts its own corners.
+  checked"), and no metal fill is drawn (fill cells only); the SRAM macros
+  are black boxes to drc and lvs.
+- Glitch power is not counted: the activity comes from a simulation without
+  cell delays.
+- One mutant survives: the core-side request synchroniser without its
+  reset. It cannot show at the ports while `test_mode` is low, because
+  every core reset spans two `clk` edges that load the reset level through
+  its first stage.
+- The hand-off Liberty models are written at the slow and fast corners
+  only, and the SDC views embed the clock arrivals read with
+  `/opt/signoff/sdc.tcl` at build time.
+- The LANES = 2 latencies in the specification (15 and 78 cycles) are
+  derived and checked by a bench run outside the recorded runs.
+- A comment in `rtl/chert_roi.sv` still says the chains are stitched after
+  synthesis; they are swapped in at the floorplan and stitched after global
+  placement. The RTL is frozen, so the comment was left.
 
 ## Tools
 
@@ -137,7 +125,7 @@ The project needs these installed tools:
 |-----------------|--------------------------------------------|
 | signoff         | the sign-off tool                          |
 | Yosys 0.69      | synthesis, with `read_slang` built in      |
-| OpenROAD        | floorplan, placement, clock tree, routing  |
+| OpenROAD        | floorplan, placement, clock tree, routing, views |
 | Verilator 5.046 | testbench                                  |
 | Icarus Verilog  | four-state simulation after reset          |
 | KLayout         | GDS and layout picture                     |
@@ -154,10 +142,9 @@ bash .ci/run
 
 runs the CI checks: the model checks, `signoff` on lock, design, bench,
 coverage and mutants, the flow through scan stitching, `signoff --early` on
-the placed database and the floorplan check. `make signoff` rebuilds the block
-from a clean checkout to GDS and runs the whole sign-off and the own checks,
-which takes about three hours with an empty build folder (detailed routing
-about an hour on eight threads, the sign-off's drc about an hour). Each
-stage is skipped when the hash of its inputs equals its stamp, so a second
-run redoes only what changed. `make signoff SIGNOFF_FLAGS=--record` also
-writes `runs/signoff.csv`.
+the placed database and the floorplan check. `make signoff` rebuilds the
+block from a clean checkout to GDS and the hand-off views (`make views`),
+then runs the whole sign-off and the own checks, in about four hours with an
+empty build folder. Each stage is skipped when the hash of its inputs equals
+its stamp. `make signoff SIGNOFF_FLAGS=--record` also writes
+`runs/signoff.csv`.

@@ -172,8 +172,19 @@ Every stage on the way:
   slow hold -0.032 ns and fast hold -0.092 ns; the stage resized 47 cells,
   added 32 buffers and 45 hold buffers, rerouted 565 nets and added 17
   diodes in two antenna rounds, with no cell left without loads.
-- Final report of the flow: slow setup +0.245 ns, fast hold +0.086 ns,
-  equal to the sign-off's to the picosecond.
+- Final report of the flow against the sign-off's func mode:
+
+  ============  ===========  ===========
+  slack (ns)    flow         ``signoff``
+  ============  ===========  ===========
+  slow setup    +0.245       +0.2455
+  slow hold     +0.154       +0.1543
+  fast setup    +3.082       +3.0608
+  fast hold     +0.086       +0.0864
+  ============  ===========  ===========
+
+  The fast setup slacks differ by 21 ps; the binding figures agree to the
+  picosecond.
 
 The verdict::
 

@@ -46,7 +46,7 @@ documents and run records only, apart from one views stage
 | size                                     | about 31,000 cells (estimate); ceiling 62,000 | 40,566 at synthesis, 38,347 without buffers and ties, 49,687 placed and final | met |
 | power at full load (typical)             | reported                          | 102.87 mW over the full-load span (cells 52.3, macros 50.6, clock 14.0) | reported |
 | static IR drop at full load              | at most 3% on each rail           | 0.116% (VSS, 1.39 mV), 0.107% (VDD)        | met    |
-| idle standard-cell power                 | at most 15% of full load          | 5.4% unarmed and 5.4% armed, final netlist and extraction | met |
+| idle standard-cell power                 | at most 15% of full load          | 5.4% unarmed and 5.4% armed: 2.83 mW of cells (macros 0.004 mW) against 52.08 mW of cells at full load (macros 50.45 mW), typical corner, final netlist and extraction (`make power-figures`) | met |
 | flops behind clock gates                 | at least 90%                      | 95.81% (3,268 of 3,411), final netlist     | met    |
 | scan chains                              | eight, each returns its pattern   | six of 474 and one of 475 on clk, 92 on reg_clk, all return; no macro enable while shifting | met |
 | sums against the reference model         | bit-exact                         | ten bench runs pass; gate-level simulation passes | met |

@@ -16,10 +16,12 @@ clocks. Its function, ports and registers are given in the specification and
 the interface specification. These notes give what the chip needs to place,
 power, clock, constrain and test the block.
 
-Figures that come from a run name it. Unless a section says otherwise, they
-come from run C1, the closing whole sign-off (``make signoff`` in a fresh
-checkout of commit ``c98ff88``). Section 12 gives its verdict and lists what
-the sign-off does not judge.
+This is release 1.0 of the block, commit ``b00139f``. Figures that come
+from a run name it. Unless a section says otherwise, they come from run RL1,
+the release run: ``make signoff`` in a fresh checkout of ``b00139f`` with an
+empty build folder, then ``signoff run signoff/chert_roi.toml --release`` on
+the same build. Section 12 gives its verdict and lists what the sign-off does
+not judge.
 
 2 Outline and origin
 ====================
@@ -45,6 +47,7 @@ die edge, and the supply straps span the core height (section 3).
 
 The tables of this section are generated from the final DEF of run C1
 (commit ``c98ff88``) by ``flow/pin_table.py`` and are not edited by hand.
+Written again from the final DEF of run RL1, they are the same.
 They are written again, in place of the marked block, with ``python3
 flow/pin_table.py build/chert_roi/6_final.def doc/integration.rst``.
 
@@ -133,7 +136,7 @@ via stacks       from each Metal1 rail and Metal5 strap up to TopMetal1
 The block's static IR drop is judged by the sign-off from ideal supplies at
 the TopMetal1 pins, against a limit of 3% on each rail. The sign-off takes
 the power for it over the full-load span of the workload run (section 11).
-Over that span run C1 gave 0.116% (1.39 mV) on VSS and 0.107% (1.28 mV) on
+Over that span run RL1 gave 0.118% (1.42 mV) on VSS and 0.107% (1.29 mV) on
 VDD. The chip's own drop down to the block's pins adds to the block's.
 
 5 Keep-outs and layers left to the chip
@@ -181,12 +184,11 @@ The jitter of the chip's clocks must fit within the setup uncertainty. Each
 clock pin is timed as driven by ``sg13g2_buf_4``.
 
 The insertion delays from each clock pin to the clock pins of the registers
-and of the macros are listed below for run C1. They were measured on its
+and of the macros are listed below for run RL1. They were measured on its
 final database with the slow and fast parasitics of section 10, without
 the 5% derate, in a session with one corner alone loaded. ``make views``
 writes them to ``chert_roi_latency_slow.txt`` and
-``chert_roi_latency_fast.txt`` in the build folder. Run C1 predates that
-stage, so the stage's script was run on its database afterwards. Each
+``chert_roi_latency_fast.txt`` in the build folder. Each
 figure is the latest rising arrival at a clock pin, and the twelve macro
 pins are the clock pins of the four single-port and the four two-port
 macros.
@@ -194,12 +196,12 @@ macros.
 =======  ===========  ==========  =====  =========  =========  =========
 corner   clock        sinks       count  min (ns)   mean (ns)  max (ns)
 =======  ===========  ==========  =====  =========  =========  =========
-slow     ``clk``      registers   3,319  3.095      3.458      3.772
-slow     ``clk``      macro pins  12     2.947      3.034      3.145
-slow     ``reg_clk``  registers   92     0.688      0.742      0.755
-fast     ``clk``      registers   3,319  1.274      1.428      1.552
-fast     ``clk``      macro pins  12     1.251      1.264      1.293
-fast     ``reg_clk``  registers   92     0.291      0.311      0.317
+slow     ``clk``      registers   3,319  3.094      3.454      3.761
+slow     ``clk``      macro pins  12     2.946      3.031      3.137
+slow     ``reg_clk``  registers   92     0.688      0.741      0.755
+fast     ``clk``      registers   3,319  1.278      1.425      1.547
+fast     ``clk``      macro pins  12     1.247      1.263      1.289
+fast     ``reg_clk``  registers   92     0.291      0.311      0.316
 =======  ===========  ==========  =====  =========  =========  =========
 
 The eight macros sit on ``clk`` and are clocked early on purpose, because
@@ -276,7 +278,7 @@ at 1.
 
 Every flop is a scan flop on one of eight chains, and each chain stays in
 one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run C1, from its scan stitching report, are listed below.
+chains of run RL1, from its scan stitching report, are listed below.
 
 =======  ===========  =====  =============================
 chain    clock        flops  ports
@@ -366,7 +368,7 @@ fast       ``fast_1p32V_m40C``                       ``fast_1p32V_m55C``
 ========
 
 The power of the block in its three usual states is listed below. It was
-measured on the final netlist of run C1 with its typical parasitics, at the
+measured on the final netlist of run RL1 with its typical parasitics, at the
 typical corner (``typ_1p20V_25C``, 1.20 V, 25 C), by ``make
 power-figures``. The activity comes from the testbench's workload run on
 that netlist, in one window for each state. Full load is the sustained span
@@ -379,9 +381,9 @@ SRAMs.
 ==============  ==========  ==========  ==========  ==================
 state           cells       macros      total       cells of full load
 ==============  ==========  ==========  ==========  ==================
-full load       52.081 mW   50.449 mW   102.529 mW  100%
-idle, unarmed   2.831 mW    0.004 mW    2.835 mW    5.4%
-idle, armed     2.832 mW    0.004 mW    2.835 mW    5.4%
+full load       52.083 mW   50.449 mW   102.531 mW  100%
+idle, unarmed   2.833 mW    0.004 mW    2.837 mW    5.4%
+idle, armed     2.833 mW    0.004 mW    2.837 mW    5.4%
 ==============  ==========  ==========  ==========  ==================
 
 In both idle states the three root clock gates are off, and what remains is
@@ -392,19 +394,36 @@ glitch power is left out.
 
 The sign-off judges its own power figure over the same full-load span of
 the workload run, between the testbench's ``load_start_ns`` and
-``load_end_ns`` marks. Run C1 gave 102.87 mW over that span at the typical
+``load_end_ns`` marks. Run RL1 gave 102.87 mW over that span at the typical
 corner, with the sign-off's own extraction (macros 50.57 mW, clock
 14.00 mW).
 
 12 Sign-off state
 =================
 
-Run C1 gave SIGNOFF PASS: all 30 checks that apply passed in both modes at
-every corner, none was pending, and the project's own checks passed on the
-same products. Its worst setup slack is +0.245 ns (func, slow corner), its
-worst hold slack +0.086 ns (fast corner), and its port-register clock skew
-0.315 ns against 0.5 ns. The release of the block is a later step and has
-not been made.
+Release 1.0 is commit ``b00139f``, signed off by run RL1. Its ``make
+signoff``, without ``--record``, gave SIGNOFF PASS: all 31 checks that apply
+passed in both modes at every corner, the record check among them (every
+main figure within 2% of the committed record of run C1), none was pending,
+and the project's own checks passed on the same products, the check of the
+views included. ``signoff run signoff/chert_roi.toml --release`` then gave
+SIGNOFF PASS on the same build with nothing open. Its worst setup slack is
++0.237 ns (func, slow corner), its worst hold slack +0.084 ns (fast
+corner), and its port-register clock skew 0.307 ns against 0.5 ns. The
+views of a hand-off are built by ``make views`` from this commit; two builds
+of one commit differ slightly from the clock-tree stage on (README,
+"Closed and open"), so the views of a new build are judged by a new
+sign-off run, not by RL1's.
+
+The earliest macro clock pin arrives 0.508 ns before the register mean at
+the slow corner (section 6), 0.008 ns more than the 0.5 ns that the
+specification allows for in its macro hold budget; every macro pin passes
+the sign-off's setup and hold at each corner.
+
+The sign-off's release run ran 590 rules of the kit's DRC deck, leaving the
+kit's extra rules out, as it does for a release of over 10,000 cells; the
+run of ``make signoff`` before it ran 862 rules on the same GDS and found no
+violation.
 
 Some properties are not judged by the sign-off at all. They are listed below.
 

@@ -245,3 +245,76 @@ What this run left unjudged or open:
 - Four clock nets that feed clock-gate inputs still reach across a band of
   the accumulator column; none reaches a register.
 - The views' Liberty models are written at the slow and fast corners only.
+
+RL1: the release run of release 1.0
+====================================
+
+``make signoff`` without ``--record`` in a fresh checkout of ``b00139f``
+(the flow of C1; the commits between change documents, run records and the
+views stage that writes ``chert_roi_latency_*.txt``) with an empty build
+folder and no stage copied, then ``signoff run signoff/chert_roi.toml
+--release`` on the same build. Without ``--record``, the sign-off's record
+check compares the run's main figures with ``runs/signoff.csv`` of run C1.
+Synthesis to the views took 1 h 51 min (clock tree 3 min, global route 12,
+detailed route 32, ECO 52), the sign-off 62 min (drc 47 min), the own
+checks 6 min, the release run 19 min. The excerpt of both logs is in
+``runs/signoff_rl1.txt``.
+
+Every stage on the way:
+
+- Clock tree: the same log as C1's up to the last legalisation, whose
+  mirroring gave 2,198,813.1 um of HPWL against C1's 2,198,816.2 um; the
+  run is not bit-identical from there on, although the thread count is
+  pinned.
+- Global route: no overflow, slow setup +0.131 ns, fast hold +0.061 ns (as
+  in C1 to the picosecond), total wire 3,141,662 um against 3,141,676.
+- Detailed route: 0 violations, 2,503,905 um of wire (C1: 2,504,190).
+- ECO, on the extraction at both corners: before, slow setup +0.092 ns,
+  slow hold -0.001 ns and fast hold -0.092 ns; the stage resized 44 cells,
+  added 35 buffers and 20 hold buffers, rerouted 563 nets and added 41
+  diodes in two antenna rounds.
+- Final report of the flow: slow setup +0.237 ns, slow hold +0.151 ns, fast
+  setup +3.084 ns, fast hold +0.084 ns; the sign-off's func mode gave
+  +0.2365, +0.1514, +3.0673 and +0.0837 ns.
+
+The verdicts::
+
+    make signoff:                  SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+    make -k checks:                every own check PASS, check-views: 26 passed, 0 failed
+    signoff run ... --release:     SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check passed all 27 of its items: each main figure lies within
+2% of C1's (for slacks, 2% of the period). The release run ran 590 rules of
+the kit's DRC deck, the sign-off leaving the kit's extra rules out of a
+release of over 10,000 cells; the run of ``make signoff`` ran 862 rules on
+the same GDS and found no violation.
+
+Figures against run C1, all the sign-off's:
+
+========================================  ============  ============
+figure                                    C1            RL1
+========================================  ============  ============
+setup, worst (func, slow)                 +0.2455 ns    +0.2365 ns
+hold, worst (fast)                        +0.0864 ns    +0.0837 ns
+shift recovery, worst (slow, ``rst_n``)   +5.5346 ns    +5.5227 ns
+port skew, worst port register            0.315 ns      0.307 ns
+register clock slew, typical, worst       60.3 ps       60.3 ps
+register clock latency, mean, slow        3.458 ns      3.454 ns
+clock skew                                0.678 ns      0.667 ns
+earliest macro clock pin before the mean  0.511 ns      0.508 ns
+power over the full-load span             102.87 mW     102.87 mW
+static IR drop                            0.116%        0.118% (1.42 mV)
+standard-cell area                        660,413 um2   660,505 um2
+placed cells                              49,687        49,712
+wire                                      2,510,696 um  2,510,757 um
+========================================  ============  ============
+
+The worst paths are the same as C1's: the func setup path runs from
+``banks[0].accumulator.memory.macro`` (read, ``A_DOUT[1]``) to
+``banks[0].accumulator.write_data[24]``, and hold in both modes from
+``banks[2].accumulator.result[11]`` to ``output_buffer.spare[83]``.
+
+The earliest macro pin (0.508 ns before the register mean) is read from the
+views stage's ``chert_roi_latency_slow.txt``; the figure for C1 comes from
+the same script run on C1's database. What RL1 leaves unjudged or open is
+the list under run C1 and the README's open items.

@@ -35,6 +35,7 @@ X1      scratch   partial sign-off  +0.501    0         +0.090     n/a       n/a
 P1      scratch   partial sign-off  n/a       n/a       n/a        n/a       n/a    n/a          closure.rst
 F3      6356162   sign-off          +0.517    0         +0.007     n/a       0      651,667      closure.rst
 C1      c98ff88   sign-off          +0.245    0         +0.086     n/a       0      660,413      closure.rst
+RL1     b00139f   sign-off          +0.237    0         +0.084     n/a       0      660,505      closure.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -43,7 +44,9 @@ scripts, so they have no commit; G4 is the clock tree later committed in
 the ECO and finishing scripts of ``9305db0`` on run F1's routed database. E2
 ran the script of its commit by hand, with ``signoff --only`` on nine
 checks, X1 with five, and P1 is ``signoff --only power,ir`` on E2's final
-database. From B1 on, WNS and hold are after the clock tree
+database. RL1 is the release run of release 1.0: ``make signoff`` without
+``--record`` in a fresh checkout, then ``signoff --release`` on its build.
+From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure
 before hold repair. At global route (G) they come from the router's
 estimate,  after     detailed route    (D) from the flow's extraction, and in the

@@ -95,6 +95,8 @@ Open and known weaknesses:
   2,198,816 um in C1, and the routes and ECO differ from there (setup
   +0.237 against +0.245 ns, hold +0.084 against +0.086 ns). The record
   check's 2% holds, but the views of a new build are not RL1's.
+  The Makefile's comment that four threads make runs repeat exactly is
+  therefore too strong; it is left as it stands at the release commit.
 - The release run ran 590 rules of the kit's DRC deck (the sign-off leaves
   the kit's extra rules out of a release of over 10,000 cells); the `make
   signoff` run before it ran 862 on the same GDS and found no violation.

@@ -72,7 +72,9 @@ check-no-topmetal2: gds
 # ============================================================================
 
 # Ports of every view against the layout's pins, the abstract's size and
-# layers, and each view present at each corner
+# layers, and each view present at each corner. The abstract is also held to
+# the pin tables of the integration notes, and the clock latencies to release
+# 1.0's reports in checks/reference, so that the block stays a drop-in.
 check-views: views
 	$(PYTHON_EXE) checks/views_check.py $(BUILD)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# views_check.py : ports, size and presence of the hand-off views
+# views_check.py : hand-off views, and their match with release 1.0
 # ============================================================================
 
 import argparse
@@ -13,6 +13,16 @@ MODES = ["func", "shift"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CLOCKS = ["clk", "reg_clk"]
+EDGES = ["west", "north", "east", "south"]
+
+# The notes give positions to 0.01 um, so a pin on its place reads at most
+# half of that away
+POSITION_TOLERANCE_UM = 0.005
+LATENCY_TOLERANCE_NS = 0.1
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+NOTES = os.path.join(ROOT, "doc", "integration.rst")
+LATENCY_REFERENCE = os.path.join(ROOT, "checks", "reference")
 
 
 def views(build):
@@ -43,7 +53,7 @@ class Report:
         """Runs one item; a view that cannot be read fails it."""
         try:
             problems, detail = function(*arguments)
-        except (OSError, ValueError, KeyError) as error:
+        except (OSError, ValueError, KeyError, IndexError) as error:
             problems, detail = [f"cannot read: {error}"], ""
         self.item(name, problems, detail)
 
@@ -96,7 +106,7 @@ def def_layout(path):
 
 def lef_macro(path):
     """Size, pins and obstructions (shapes in DEF units) of the LEF macro."""
-    macro = {"size": None, "pins": {}, "obstructions": set()}
+    macro = {"size": None, "origin": (0, 0), "foreign": (0, 0), "pins": {}, "obstructions": set()}
     pin = None
     layer = None
     in_obstruction = False
@@ -107,6 +117,10 @@ def lef_macro(path):
                 continue
             if words[0] == "SIZE":
                 macro["size"] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+            elif words[0] == "ORIGIN":
+                macro["origin"] = (round(float(words[1]) * 1000), round(float(words[2]) * 1000))
+            elif words[0] == "FOREIGN" and len(words) >= 4:
+                macro["foreign"] = (round(float(words[2]) * 1000), round(float(words[3]) * 1000))
             elif words[0] == "PIN":
                 pin = words[1]
                 macro["pins"][pin] = {"direction": None, "use": "signal", "shapes": set()}
@@ -193,6 +207,167 @@ def liberty_cell(path, cell="chert_roi"):
     if not pins:
         raise ValueError(f"{path} has no cell {cell}")
     return pins, supplies
+
+
+def table_row(line, spans):
+    """Cells of one line of a simple table; the last cell may run long."""
+    line = line.rstrip()
+    cells = []
+    for number, (start, end) in enumerate(spans):
+        if number + 1 == len(spans):
+            cells.append(line[start:].strip())
+        else:
+            if line[end:spans[number + 1][0]].strip():
+                raise ValueError(f"table line '{line}' runs over its columns")
+            cells.append(line[start:end].strip())
+    if not cells[0]:
+        raise ValueError(f"table line '{line}' continues a row")
+    return cells
+
+
+def simple_tables(lines):
+    """Header and rows of each simple reStructuredText table."""
+    tables = []
+    index = 0
+    while index < len(lines):
+        rule = lines[index].rstrip()
+        if not re.fullmatch(r"=+(?: +=+)+", rule) or index + 2 >= len(lines) or lines[index + 2].rstrip() != rule:
+            index += 1
+            continue
+        spans = [match.span() for match in re.finditer(r"=+", rule)]
+        header = table_row(lines[index + 1], spans)
+        rows = []
+        index += 3
+        while index < len(lines) and lines[index].rstrip() != rule:
+            if lines[index].strip():
+                rows.append(table_row(lines[index], spans))
+            index += 1
+        if index == len(lines):
+            raise ValueError(f"table '{' '.join(header)}' has no closing rule")
+        tables.append((header, rows))
+        index += 1
+    return tables
+
+
+def notes_section(path, number):
+    """Text of one numbered section of the integration notes."""
+    with open(path) as handle:
+        text = handle.read()
+    headings = list(re.finditer(r"^(\d+) [^\n]+\n=+$", text, re.M))
+    for position, heading in enumerate(headings):
+        if heading.group(1) == str(number):
+            end = headings[position + 1].start() if position + 1 < len(headings) else len(text)
+            return text[heading.end():end]
+    raise ValueError(f"{path} has no section {number}")
+
+
+def notes_outline(path):
+    """Die width, height and area of the outline table (um, um2)."""
+    for _, rows in simple_tables(notes_section(path, 2).splitlines()):
+        for row in rows:
+            if row[0] == "die":
+                match = re.fullmatch(r"([\d,]+\.\d+) x ([\d,]+\.\d+) um, ([\d,]+) um2", row[1])
+                if not match:
+                    raise ValueError(f"die row '{row[1]}' of {path} not read")
+                return tuple(float(value.replace(",", "")) for value in match.groups())
+    raise ValueError(f"section 2 of {path} has no die row")
+
+
+def bus_bits(ports, position, pitch):
+    """Port bits of one signal row with the centre of each along its edge."""
+    span = re.fullmatch(r"(-?[\d.]+)(?: to (-?[\d.]+))?", position)
+    if not span:
+        raise ValueError(f"pin row '{ports}' has the position '{position}'")
+    ends = [float(value) for value in span.groups() if value is not None]
+    bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", ports)
+    if not bus:
+        if not re.fullmatch(r"\w+(?:\[\d+\])?", ports) or len(ends) != 1 or pitch:
+            raise ValueError(f"pin row '{ports}' at '{position}' not read")
+        return {ports: ends[0]}
+    name, high, low = bus.group(1), int(bus.group(2)), int(bus.group(3))
+    if high <= low or len(ends) != 2:
+        raise ValueError(f"bus row '{ports}' at '{position}' not read")
+
+    # Bits run from the lowest at the first position to the highest at the last
+    step = (ends[1] - ends[0]) / (high - low)
+    if abs(abs(step) - float(pitch)) > POSITION_TOLERANCE_UM:
+        raise ValueError(f"bus row '{ports}' from {position} does not step by its pitch {pitch}")
+    return {f"{name}[{index}]": ends[0] + (index - low) * step for index in range(low, high + 1)}
+
+
+SIGNAL_HEADER = ("edge", "ports", "direction", "layer", "position (um)", "pitch (um)")
+SUPPLY_HEADER = ("net", "layer", "straps", "width (um)", "pitch (um)", "x (um)", "y (um)")
+
+
+def notes_pins(path):
+    """Signal pins, their sizes and the supply straps of the pin tables."""
+    with open(path) as handle:
+        text = handle.read()
+    blocks = re.findall(r"^\.\. pin tables begin.*?^\.\. pin tables end$", text, re.M | re.S)
+    if len(blocks) != 1:
+        raise ValueError(f"{path} has {len(blocks)} marked pin table blocks, not one")
+    lines = blocks[0].splitlines()
+    tables = {tuple(header): rows for header, rows in simple_tables(lines)}
+    if SIGNAL_HEADER not in tables or SUPPLY_HEADER not in tables:
+        raise ValueError(f"the pin tables of {path} lack the signal or the supply table")
+
+    signals = {}
+    for edge, ports, direction, layer, position, pitch in tables[SIGNAL_HEADER]:
+        if edge not in EDGES:
+            raise ValueError(f"pin row '{ports}' is on edge '{edge}'")
+        for name, centre in bus_bits(ports, position, pitch).items():
+            if name in signals:
+                raise ValueError(f"pin {name} is listed twice")
+            signals[name] = {"edge": edge, "layer": layer, "direction": direction, "position": centre}
+
+    prose = " ".join(line.strip() for line in lines)
+    count = re.search(r"The (\d+) signal pins are listed", prose)
+    if not count or int(count.group(1)) != len(signals):
+        raise ValueError(f"the pin count of the notes is not read or is not the {len(signals)} listed")
+    shapes = re.search(r"Every signal pin is a rectangle at the die edge \((.+?), width by height\)", prose)
+    sizes = {}
+    for layer, width, height, first, second in re.findall(
+            r"(\w+) ([\d.]+) x ([\d.]+) um on the (\w+) and (\w+) edges", shapes.group(1) if shapes else ""):
+        for edge in (first, second):
+            if edge in sizes:
+                raise ValueError(f"the pin size on the {edge} edge is given twice")
+            sizes[edge] = (layer, float(width), float(height))
+    if not sizes:
+        raise ValueError("the sentence on pin sizes is not read")
+
+    supplies = {}
+    for net, layer, straps, widths, pitches, across, span in tables[SUPPLY_HEADER]:
+        ranges = [re.fullmatch(r"(-?[\d.]+) to (-?[\d.]+)", value) for value in (across, span)]
+        if not all(ranges):
+            raise ValueError(f"supply row {net} {layer} not read")
+        supplies[(net, layer)] = {"straps": int(straps),
+                                  "widths": [float(value) for value in widths.split("/")],
+                                  "pitches": [float(value) for value in pitches.split("/")] if pitches else [],
+                                  "x": tuple(float(value) for value in ranges[0].groups()),
+                                  "y": tuple(float(value) for value in ranges[1].groups())}
+    return {"signals": signals, "sizes": sizes, "supplies": supplies}
+
+
+def latency_report(path):
+    """Title line, corner and rows (count, min, mean, max) of a latency report."""
+    with open(path) as handle:
+        lines = [line.rstrip() for line in handle if line.strip() and not line.startswith("#")]
+    if len(lines) < 3:
+        raise ValueError(f"{path} has no rows")
+    corner = re.fullmatch(r"clock insertion delay at the (\w+) corner \(ns\), .+", lines[0])
+    if not corner:
+        raise ValueError(f"{path} begins '{lines[0]}', not as a clock insertion delay report")
+    if lines[1].split() != ["clock", "sinks", "count", "min", "mean", "max"]:
+        raise ValueError(f"{path} has the columns '{lines[1]}'")
+    rows = {}
+    for line in lines[2:]:
+        match = re.fullmatch(r"(\S+)\s+(\S.*?)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)", line)
+        if not match:
+            raise ValueError(f"{path}: line '{line}' not read")
+        if match.group(1, 2) in rows:
+            raise ValueError(f"{path}: {' '.join(match.group(1, 2))} given twice")
+        rows[match.group(1, 2)] = (int(match.group(3)), *(float(value) for value in match.group(4, 5, 6)))
+    return lines[0], corner.group(1), rows
 
 
 # ============================================================================
@@ -359,12 +534,188 @@ def sdc_ports(path, reference):
 
 
 # ============================================================================
+# Drop-in for release 1.0
+# ============================================================================
+
+def first_names(names, more=6):
+    return ", ".join(names[:more]) + (f" and {len(names) - more} more" if len(names) > more else "")
+
+
+def apart(first, second):
+    return abs(first - second) > POSITION_TOLERANCE_UM + 1e-9
+
+
+def notes_outline_item(lef, notes):
+    macro = lef_macro(lef)
+    width, height, area = notes_outline(notes)
+    drawn = (macro["size"][0] / 1000, macro["size"][1] / 1000)
+    problems = []
+    if apart(drawn[0], width) or apart(drawn[1], height):
+        problems.append(f"SIZE {drawn[0]} BY {drawn[1]} against the notes' {width} x {height} um")
+    if abs(width * height - area) > 1:
+        problems.append(f"the notes' area {area:,.0f} um2 is not {width} x {height} um")
+    for key in ("origin", "foreign"):
+        if macro[key] != (0, 0):
+            problems.append(f"{key.upper()} at ({macro[key][0] / 1000}, {macro[key][1] / 1000}), "
+                            f"not the die's south-west corner")
+    return problems, f"{drawn[0]} x {drawn[1]} um from the south-west corner, as the notes give the die"
+
+
+def lef_edge_pins(macro):
+    """Edge, layer, direction, centre along the edge and size of each signal pin (um)."""
+    width, height = macro["size"]
+    pins = {}
+    problems = []
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("power", "ground"):
+            continue
+        if len(pin["shapes"]) != 1:
+            problems.append(f"{name} has {len(pin['shapes'])} shapes")
+            continue
+        layer, x1, y1, x2, y2 = next(iter(pin["shapes"]))
+        edges = [edge for edge, touches in (("west", x1 <= 0), ("north", y2 >= height),
+                                            ("east", x2 >= width), ("south", y1 <= 0)) if touches]
+        if len(edges) != 1:
+            problems.append(f"{name} touches {len(edges)} die edges")
+            continue
+        along = (y1 + y2) / 2 if edges[0] in ("west", "east") else (x1 + x2) / 2
+        pins[name] = {"edge": edges[0], "layer": layer, "direction": pin["direction"],
+                      "position": along / 1000, "size": ((x2 - x1) / 1000, (y2 - y1) / 1000)}
+    return pins, problems
+
+
+def notes_pins_item(lef, notes):
+    macro = lef_macro(lef)
+    listed_pins = notes_pins(notes)
+    notes_signals = listed_pins["signals"]
+    drawn, problems = lef_edge_pins(macro)
+    names = {name for name, pin in macro["pins"].items() if pin["use"] not in ("power", "ground")}
+
+    found = {"missing from the LEF": sorted(set(notes_signals) - names),
+             "not in the notes": sorted(names - set(notes_signals)),
+             "on another edge": [], "on another layer": [], "in another direction": [],
+             f"more than {POSITION_TOLERANCE_UM} um from the notes' position": [], "of another size": []}
+    for name in sorted(set(notes_signals) & set(drawn), key=lambda name: drawn[name]["position"]):
+        pin, entry = drawn[name], notes_signals[name]
+        if pin["edge"] != entry["edge"]:
+            found["on another edge"].append(f"{name} {pin['edge']}, notes {entry['edge']}")
+            continue
+        if pin["layer"] != entry["layer"]:
+            found["on another layer"].append(f"{name} {pin['layer']}, notes {entry['layer']}")
+        if pin["direction"] != entry["direction"]:
+            found["in another direction"].append(f"{name} {pin['direction']}, notes {entry['direction']}")
+        if apart(pin["position"], entry["position"]):
+            found[f"more than {POSITION_TOLERANCE_UM} um from the notes' position"].append(
+                f"{name} at {pin['position']:.3f} um, notes {entry['position']:.3f} um")
+        size = listed_pins["sizes"].get(pin["edge"])
+        if (size is None or size[0] != pin["layer"]
+                or apart(size[1], pin["size"][0]) or apart(size[2], pin["size"][1])):
+            given = f"{size[0]} {size[1]:.2f} x {size[2]:.2f} um" if size else "none"
+            found["of another size"].append(f"{name} {pin['layer']} {pin['size'][0]:.2f} x {pin['size'][1]:.2f} um, "
+                                             f"notes {given}")
+    problems += [f"{len(entries)} {label} ({first_names(entries)})" for label, entries in found.items() if entries]
+    return problems, (f"{len(drawn)} signal pins as the notes list them: name, edge, layer, direction and size, "
+                      f"centre within {POSITION_TOLERANCE_UM} um")
+
+
+def notes_supplies_item(lef, notes):
+    macro = lef_macro(lef)
+    notes_straps = notes_pins(notes)["supplies"]
+    problems = []
+    drawn = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] not in ("power", "ground"):
+            continue
+        by_layer = {}
+        for layer, *box in pin["shapes"]:
+            by_layer.setdefault(layer, []).append(box)
+        for layer, boxes in by_layer.items():
+            if any(x2 - x1 >= y2 - y1 for x1, y1, x2, y2 in boxes):
+                problems.append(f"{name} has a shape on {layer} that is not an upright strap")
+            centres = sorted((x1 + x2) // 2 for x1, _, x2, _ in boxes)
+            drawn[(name, layer)] = {
+                "straps": len(boxes),
+                "widths": [value / 1000 for value in sorted({x2 - x1 for x1, _, x2, _ in boxes})],
+                "pitches": [value / 1000 for value in sorted({b - a for a, b in zip(centres, centres[1:])})],
+                "x": (centres[0] / 1000, centres[-1] / 1000),
+                "y": (min(box[1] for box in boxes) / 1000, max(box[3] for box in boxes) / 1000)}
+
+    for label, keys in (("missing from the LEF", set(notes_straps) - set(drawn)),
+                        ("not in the notes", set(drawn) - set(notes_straps))):
+        if keys:
+            problems.append(f"{label}: {', '.join(f'{net} on {layer}' for net, layer in sorted(keys))}")
+    for key in sorted(set(drawn) & set(notes_straps)):
+        straps, entry = drawn[key], notes_straps[key]
+        net = f"{key[0]} on {key[1]}"
+        if straps["straps"] != entry["straps"]:
+            problems.append(f"{net} has {straps['straps']} straps, notes {entry['straps']}")
+        for field in ("widths", "pitches", "x", "y"):
+            pairs = list(zip(straps[field], entry[field]))
+            if len(straps[field]) != len(entry[field]) or any(apart(*pair) for pair in pairs):
+                shown = ["/".join(f"{value:.2f}" for value in values) for values in (straps[field], entry[field])]
+                problems.append(f"{net} {field} {shown[0]}, notes {shown[1]}")
+    summary = ", ".join(f"{net} {drawn[(net, layer)]['straps']} on {layer}" for net, layer in sorted(drawn))
+    return problems, (f"{summary}, strap width, pitch and x and y range as in the notes "
+                      f"within {POSITION_TOLERANCE_UM} um")
+
+
+def latency_item(built, reference, corner, clock):
+    title, built_corner, rows = latency_report(built)
+    reference_title, reference_corner, reference_rows = latency_report(reference)
+    problems = []
+    for label, found in (("report", built_corner), ("release 1.0 report", reference_corner)):
+        if found != corner:
+            problems.append(f"the {label} is of the {found} corner")
+    if title != reference_title:
+        problems.append(f"measured as '{title}', release 1.0 as '{reference_title}'")
+
+    kinds = sorted(sinks for name, sinks in rows if name == clock)
+    reference_kinds = sorted(sinks for name, sinks in reference_rows if name == clock)
+    if "registers" not in reference_kinds:
+        raise ValueError(f"{reference} has no {clock} registers")
+    if kinds != reference_kinds:
+        problems.append(f"sinks {', '.join(kinds) or 'none'}, release 1.0 {', '.join(reference_kinds)}")
+    for sinks in sorted(set(kinds) & set(reference_kinds)):
+        count, reference_count = rows[(clock, sinks)][0], reference_rows[(clock, sinks)][0]
+        if count != reference_count:
+            problems.append(f"{count} {sinks}, release 1.0 {reference_count}")
+    if (clock, "registers") not in rows:
+        return problems + [f"no {clock} registers in {built}"], ""
+
+    # The mean is the drop-in figure. The new tree aims at a narrower spread,
+    # so the earliest and latest registers are held only to 1.0's range
+    # widened by the same tolerance.
+    count, low, mean, high = rows[(clock, "registers")]
+    _, reference_low, reference_mean, reference_high = reference_rows[(clock, "registers")]
+    shift = round(mean - reference_mean, 3)
+    if abs(shift) > LATENCY_TOLERANCE_NS:
+        problems.append(f"registers mean {mean:.3f} ns, {shift:+.3f} ns from release 1.0's {reference_mean:.3f} ns, "
+                        f"limit {LATENCY_TOLERANCE_NS} ns")
+    if round(reference_low - low, 3) > LATENCY_TOLERANCE_NS:
+        problems.append(f"earliest register {low:.3f} ns, over {LATENCY_TOLERANCE_NS} ns before release 1.0's "
+                        f"{reference_low:.3f} ns")
+    if round(high - reference_high, 3) > LATENCY_TOLERANCE_NS:
+        problems.append(f"latest register {high:.3f} ns, over {LATENCY_TOLERANCE_NS} ns after release 1.0's "
+                        f"{reference_high:.3f} ns")
+    detail = (f"registers mean {mean:.3f} ns against release 1.0's {reference_mean:.3f} ns ({shift:+.3f}, limit "
+              f"{LATENCY_TOLERANCE_NS} ns), {count} registers from {low:.3f} to {high:.3f} ns inside 1.0's "
+              f"{reference_low:.3f} to {reference_high:.3f} ns widened by {LATENCY_TOLERANCE_NS} ns")
+    if (clock, "macro pins") in rows and (clock, "macro pins") in reference_rows:
+        detail += (f"; macro pins mean {rows[(clock, 'macro pins')][2]:.3f} ns "
+                   f"(1.0: {reference_rows[(clock, 'macro pins')][2]:.3f} ns), not judged")
+    return problems, detail
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views of chert_roi")
     parser.add_argument("build", help="build folder of the block")
+    parser.add_argument("--notes", default=NOTES, help="integration notes with the pin tables of release 1.0")
+    parser.add_argument("--latency-reference", default=LATENCY_REFERENCE,
+                        help="folder with the latency reports of release 1.0")
     arguments = parser.parse_args()
     build = arguments.build
     report = Report()
@@ -394,6 +745,16 @@ def main():
         report.run(f"timing liberty {corner}", liberty_timing, listed[f"liberty {corner}"])
         for mode in MODES:
             report.run(f"ports sdc {mode} {corner}", sdc_ports, listed[f"sdc {mode} {corner}"], reference)
+
+    # Drop-in for release 1.0
+    report.run("outline notes", notes_outline_item, listed["lef"], arguments.notes)
+    report.run("pins notes", notes_pins_item, listed["lef"], arguments.notes)
+    report.run("supplies notes", notes_supplies_item, listed["lef"], arguments.notes)
+    for corner in CORNERS:
+        built = os.path.join(build, f"chert_roi_latency_{corner}.txt")
+        reference_path = os.path.join(arguments.latency_reference, f"latency_rl1_{corner}.txt")
+        for clock in CLOCKS:
+            report.run(f"latency {clock} {corner}", latency_item, built, reference_path, corner, clock)
 
     print(f"check-views: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -239,4 +239,18 @@ needs   = ["build/chert_roi/chert_roi.lef", "build/chert_roi/6_final.def", "buil
            "build/chert_roi/chert_roi_slow.lib", "build/chert_roi/chert_roi_fast.lib",
            "build/chert_roi/6_final_slow.spef", "build/chert_roi/6_final_fast.spef",
            "build/chert_roi/chert_roi_func_slow.sdc", "build/chert_roi/chert_roi_func_fast.sdc",
-           "build/chert_roi/chert_roi_shift_slow.sdc", "build/chert_roi/chert_roi_shift_fast.sdc"]
+           "build/chert_roi/chert_roi_shift_slow.sdc", "build/chert_roi/chert_roi_shift_fast.sdc",
+           "build/chert_roi/chert_roi_latency_slow.txt", "build/chert_roi/chert_roi_latency_fast.txt"]
+
+[[fault]]
+name    = "views_lef_pin_moved"
+build   = "python3 checks/faults/move_lef_pin.py build/chert_roi/chert_roi.lef"
+command = "make check-views"
+says    = "FAIL pins notes: 1 more than 0.005 um from the notes' position (pix_valid"
+needs   = ["build/chert_roi/chert_roi.lef", "build/chert_roi/6_final.def", "build/chert_roi/6_final.gds",
+           "build/chert_roi/6_final.v", "build/chert_roi/chert_roi_power.v",
+           "build/chert_roi/chert_roi_slow.lib", "build/chert_roi/chert_roi_fast.lib",
+           "build/chert_roi/6_final_slow.spef", "build/chert_roi/6_final_fast.spef",
+           "build/chert_roi/chert_roi_func_slow.sdc", "build/chert_roi/chert_roi_func_fast.sdc",
+           "build/chert_roi/chert_roi_shift_slow.sdc", "build/chert_roi/chert_roi_shift_fast.sdc",
+           "build/chert_roi/chert_roi_latency_slow.txt", "build/chert_roi/chert_roi_latency_fast.txt"]

@@ -27,7 +27,7 @@ finish: eco
 	$(call stage,6_final,$(BUILD)/5_3_eco.stamp flow/finish.tcl $(TIMING),openroad -version,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
-	$(call stage,6_gds,$(BUILD)/6_final.stamp flow/backend.mk,klayout -v,$(STREAM))
+	$(call stage,6_gds,$(BUILD)/6_final.stamp flow/backend.mk flow/gds_merge.py,klayout -v; $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)',$(STREAM))
 
 # ============================================================================
 # GDS
@@ -36,12 +36,17 @@ gds: finish
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written there. Streamed from elsewhere, the GDS loses its vias.
 GDS_LEFS  = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
-GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(MACROS:%=$(SRAM)/gds/%.gds)
+GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(BUILD)/6_sram.gds
 
 # The SRAM libraries hold empty placeholder cells
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# The two SRAM libraries share their row cells, vias and resistor cells by
+# name. Read one after the other, each shared cell would hold every shape
+# twice, so they are merged first, with each shared cell checked and written
+# once.
 STREAM = { \
+  $(PYTHON_EXE) flow/gds_merge.py --path $(SRAM)/gds --output $(BUILD)/6_sram.gds $(MACROS) && \
   python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
     --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
     --map-files $(PLATFORM)/sg13g2.map && \

@@ -190,6 +190,17 @@ says    = "FAIL no_topmetal2"
 needs   = ["build/chert_roi/6_final.gds"]
 
 # ============================================================================
+# GDS merge
+# ============================================================================
+
+[[fault]]
+name    = "gds_merge_sram_copy_damaged"
+build   = "$PYTHON_EXE checks/faults/damage_sram_copy.py $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds build/chert_roi/sram_fault"
+command = "$PYTHON_EXE flow/gds_merge.py --path build/chert_roi/sram_fault $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds --output build/chert_roi/sram_fault.gds RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"
+says    = "FAIL gds_merge: shared cells differ between RM_IHPSG13_1P_1024x64_c2_bm_bist and RM_IHPSG13_2P_256x32_c2_bm_bist: RSC_IHPSG13_INVX2"
+needs   = []
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 

@@ -19,7 +19,7 @@ FINAL_SPEF := $(BUILD)/6_final_typ.spef
 
 .PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
         check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power \
-        power-figures check-views
+        power-figures power-split check-views
 
 checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power \
         check-views
@@ -99,3 +99,11 @@ power-figures: finish
 	POWER_FIGURES=$(POWER_FIGURES) NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
 	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh
 	cat $(POWER_FIGURES)
+
+# Full-load power by group and the clock tree by level, into
+# $(BUILD)/power_split.txt. The activity is the power check's own, reused
+# while its stamps match.
+power-split: finish
+	ACTIVITY_ONLY=1 NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
+	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh
+	SPLIT_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT) bash checks/power_split.sh

@@ -19,7 +19,7 @@ FINAL_SPEF := $(BUILD)/6_final_typ.spef
 
 .PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
         check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power \
-        power-figures power-split check-views
+        power-figures power-split power-grt check-views
 
 checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power \
         check-views
@@ -107,3 +107,15 @@ power-split: finish
 	ACTIVITY_ONLY=1 NETLIST=$(FINAL_NETLIST) POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FINAL_SPEF) \
 	CHECK_OUT=$(CHECK_OUT) bash checks/idle_power.sh
 	SPLIT_BUILD=$(BUILD) CHECK_OUT=$(CHECK_OUT) bash checks/power_split.sh
+
+# Full-load and idle power of the globally routed database, on placement
+# estimates, to judge a change before detailed routing
+GRT_OUT := $(BUILD)/power_grt
+
+power-grt: grt
+	mkdir -p $(GRT_OUT)
+	GRT_ODB=$(BUILD)/5_1_grt.odb GRT_OUT=$(GRT_OUT) $(OPENROAD) checks/grt_netlist.tcl > $(GRT_OUT)/netlist.log 2>&1 \
+	  || { tail -5 $(GRT_OUT)/netlist.log; exit 1; }
+	NETLIST=$(GRT_OUT)/5_1_grt.v POWER_ODB=$(BUILD)/5_1_grt.odb POWER_SPEF=$(GRT_OUT)/5_1_grt_typ.spef \
+	CHECK_OUT=$(GRT_OUT) bash checks/idle_power.sh
+

@@ -452,23 +452,34 @@ dict for {clock entry} $trees {
     lappend tree_nets {*}[lindex $level 1]
   }
 }
-set wire_report $work/tree_wires.csv
-file delete -force $wire_report
-report_wire_length -net [lmap net $tree_nets {sta::find_net [$net getName]}] -detailed_route -file $wire_report
-
+# Routed length on a routed database, the half perimeter of each net's pins
+# before detailed routing (SPLIT_WIRES=hpwl)
 set wire_length [dict create]
-set channel [open $wire_report]
-gets $channel header
-while {[gets $channel line] >= 0} {
-  if {![regexp {^drt:\s+(\S+)\s+([0-9.]+)\s+\d+\s*$} $line -> net length]} {
-    fail "cannot read a line of $wire_report: $line"
+if {[info exists ::env(SPLIT_WIRES)] && $::env(SPLIT_WIRES) eq "hpwl"} {
+  set wire_kind "half perimeter of the pins"
+  foreach net $tree_nets {
+    set box [$net getTermBBox]
+    dict set wire_length [plain [$net getName]] [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   }
-  dict set wire_length [plain $net] $length
-}
-close $channel
-foreach net $tree_nets {
-  if {![dict exists $wire_length [plain [$net getName]]]} {
-    fail "no routed length for net [plain [$net getName]] in $wire_report"
+} else {
+  set wire_kind "routed length"
+  set wire_report $work/tree_wires.csv
+  file delete -force $wire_report
+  report_wire_length -net [lmap net $tree_nets {sta::find_net [$net getName]}] -detailed_route -file $wire_report
+
+  set channel [open $wire_report]
+  gets $channel header
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^drt:\s+(\S+)\s+([0-9.]+)\s+\d+\s*$} $line -> net length]} {
+      fail "cannot read a line of $wire_report: $line"
+    }
+    dict set wire_length [plain $net] $length
+  }
+  close $channel
+  foreach net $tree_nets {
+    if {![dict exists $wire_length [plain [$net getName]]]} {
+      fail "no routed length for net [plain [$net getName]] in $wire_report"
+    }
   }
 }
 
@@ -637,7 +648,7 @@ foreach clock $clocks {
   }
   lappend lines ""
 }
-lappend lines "  Wire is the routed length of the nets that a level drives, level 0 being the port's net. The"
+lappend lines "  Wire is the $wire_kind of the nets that a level drives, level 0 being the port's net. The"
 lappend lines "  power is that of the level's cells with their output nets at the typical corner. Latencies"
 lappend lines "  are the latest rising arrivals at the cells' outputs, and in the last rows at the clock"
 lappend lines "  pins, without derates."

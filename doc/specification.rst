@@ -882,3 +882,48 @@ placement and ``signoff run --early`` on the placed database. ``make
 signoff`` rebuilds the block from a clean checkout to GDS and runs the whole
 command and the scripts of section 17.2. The block is signed off when one
 such run gives SIGNOFF PASS and those scripts pass.
+
+18 Release 1.1
+==============
+
+Release 1.1 is a power and clock-tree recovery of release 1.0 (commit
+``b00139f``, run RL1). The RTL, the function, the testbench, the outline,
+the pins and their layers, the supply straps, the port budgets, the modes,
+clocks and corners and every target of the earlier sections stay as in 1.0,
+so that a chip built for 1.0 takes 1.1 unchanged. The abstract of 1.1 may
+differ from 1.0's in its obstructions only.
+
+The insertion delay of ``clk`` and ``reg_clk`` must stay within 0.1 ns of
+1.0's at both corners, because the chip balances its own tree against it
+and the port budgets count from the mean register arrival. Depth that the
+tree saves is given back as a common trunk at the clock port. The views
+check compares the abstract with the pin tables of the integration notes and
+the latency reports with run RL1's.
+
+The targets of 1.1 are listed below. The first three rows and the skew are
+recovery figures. A recovery figure that three well-founded attempts miss is
+listed with its best value and cause, but release 1.1 is made only with
+SIGNOFF PASS and every earlier target met. Otherwise 1.0 stays the release.
+
+=============================================  =====================  =====================
+figure                                         1.0 (run RL1)          1.1
+=============================================  =====================  =====================
+standard-cell power at full load, typical      52.08 mW               at most 46.87 mW
+(``make power-figures``)
+sign-off power over the full-load span         102.87 mW              at most 97.6 mW
+setup slack, func, slow (sign-off)             +0.237 ns              at least +0.45 ns
+skew of the ``clk`` registers, slow            0.667 ns               at most 0.45 ns
+mean ``clk`` register latency, slow and fast   3.454 and 1.425 ns     within 0.1 ns of 1.0's
+``reg_clk`` register latency, slow and fast    0.741 and 0.311 ns     within 0.1 ns of 1.0's
+earliest macro clock pin before the ``clk``    0.508 ns               at most 0.5 ns
+register mean, slow
+hold slack, slow and fast, macro pins          +0.151 and +0.084 ns   at least +0.05 ns at
+included (sign-off)                                                   each corner
+idle standard-cell power against full load     5.4%                   at most 15%
+=============================================  =====================  =====================
+
+Hold repair and sizing for power keep a setup slack of 0.45 ns, the setup
+target, since the flow's final report and the sign-off agreed within 1 ps
+in run RL1. Setup repair keeps its margin of 0.1 ns, so that it buys no
+power. Synthesis is unchanged and stays at 53% starting utilization at the
+fixed outline.

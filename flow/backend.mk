@@ -6,7 +6,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS   := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-.PHONY: cts route finish gds eco
+.PHONY: cts grt route finish gds eco
 
 # ============================================================================
 # Stages
@@ -15,8 +15,10 @@ MACROS   := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 cts: place
 	$(call stage,4_cts,$(BUILD)/3_3_dplace.stamp flow/cts.tcl $(TIMING),openroad -version,$(OPENROAD) flow/cts.tcl)
 
-route: cts
+grt: cts
 	$(call stage,5_1_grt,$(BUILD)/4_cts.stamp flow/global_route.tcl $(TIMING),openroad -version,$(OPENROAD) flow/global_route.tcl)
+
+route: grt
 	$(call stage,5_2_route,$(BUILD)/5_1_grt.stamp flow/detail_route.tcl,openroad -version,$(OPENROAD) flow/detail_route.tcl)
 
 # Repairs what detailed routing left at either corner, or passes through

@@ -209,53 +209,6 @@ proc mean_xy {pins} {
   return [list [expr {round($sx / [llength $pins])}] [expr {round($sy / [llength $pins])}]]
 }
 
-# Registers of one band behind one buffer
-proc band_buffers {net prefix} {
-  upvar #0 band_buffer_count count
-  set groups [dict create]
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal] && [[$pin getMTerm] getName] eq "CLK" && ![is_gate [$pin getInst]]} {
-      dict lappend groups [pin_band $pin] $pin
-    }
-  }
-  if {[dict size $groups] < 2} {
-    return
-  }
-  set sta_net [get_nets -of_objects [sta_pin [lindex [dict values $groups] 0 0]]]
-  dict for {band pins} $groups {
-    if {$band == -1} {
-      continue
-    }
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins [lmap pin $pins {sta_pin $pin}] \
-      -location [into_band {*}[mean_xy $pins] $band] \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_net
-    incr count
-  }
-}
-
-# ============================================================================
-# Band roots
-# ============================================================================
-
-# The tree builder places its branch points on a grid that ignores the
-# macros, and legalisation drops a buffer on whichever side of a macro is
-# nearer, so leaf nets ran round a macro to their registers (the port skew
-# and clock slew misses of runs F1 and F2). Registers of each band, below
-# each clock port and gate, get a buffer of their own first, so that the
-# builder clusters every band apart. They are of a size outside the
-# builder's buffer list, which skips every net that holds one of its own
-# buffers already (CTS-0105), and treats these as sinks with a tree below.
-set band_buffer_count 0
-foreach clock {clk reg_clk} {
-  band_buffers [[$block findBTerm $clock] getNet] band_root
-}
-foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
-    band_buffers [[$inst findITerm GCLK] getNet] band_root
-  }
-}
-puts "band roots: $band_buffer_count buffers"
-
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -270,7 +223,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers     200 \
   -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load \
+  -balance_levels
 
 set_propagated_clock [all_clocks]
 
@@ -319,6 +273,7 @@ foreach clock {clk reg_clk} {
   }
 }
 puts "fanout split: $split_count buffers"
+
 detailed_placement
 
 # ============================================================================
@@ -463,6 +418,140 @@ foreach clock {clk reg_clk} {
 puts "far registers moved to nearer leaves: $moved"
 estimate_parasitics -placement
 
+
+# ============================================================================
+# Leaf buffers
+# ============================================================================
+
+# A leaf drives at most eight registers within 60 um. A quarter of the
+# builder's drive keeps their clock pins' slew inside the limit, at much
+# less power.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set leaf_count  0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    continue
+  }
+  set leaf 1
+  foreach pin [[[$inst findITerm X] getNet] getITerms] {
+    set load [$pin getInst]
+    if {![$pin isOutputSignal] && ([is_buffer $load] || [is_gate $load] || [[$load getMaster] isBlock])} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    $inst swapMaster $leaf_master
+    incr leaf_count
+  }
+}
+puts "leaf buffers resized: $leaf_count"
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Gate outputs
+# ============================================================================
+
+# A clock gate has the drive of a small cell, and the builder can leave it
+# driving branches hundreds of um apart. Such a gate gets a buffer beside it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  set box [$net getTermBBox]
+  set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  if {$span > 150} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin [$inst findITerm GCLK]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_gate_drive_$gate_buffers -net_name clock_gate_drive_net
+    incr gate_buffers
+  }
+}
+puts "gate output buffers: $gate_buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Late gated trees
+# ============================================================================
+
+# A gated tree whose registers are late as a whole is clocked from higher up
+# its parent tree: its gate gets a buffer of its own, beside the driver of
+# the net whose arrival best takes out the excess.
+set lift_count 0
+set lifts {}
+foreach clock {clk reg_clk} {
+  set all {}
+  set heads [list [[$block findBTerm $clock] getNet]]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+      lappend gates $inst
+    }
+  }
+  foreach pin [dict get [clock_loads [lindex $heads 0]] register] {
+    lappend all [late_arrival $pin]
+  }
+  foreach gate $gates {
+    foreach pin [dict get [clock_loads [[$gate findITerm GCLK] getNet]] register] {
+      lappend all [late_arrival $pin]
+    }
+  }
+  set clock_mean [mean $all]
+  set added [dict create]
+  foreach gate $gates {
+    set regs [dict get [clock_loads [[$gate findITerm GCLK] getNet]] register]
+    if {![llength $regs]} { continue }
+    set excess [expr {[mean [lmap pin $regs {late_arrival $pin}]] - $clock_mean}]
+    if {$excess < 0.1} { continue }
+    set pin [$gate findITerm CLK]
+    set now [late_arrival $pin]
+    lassign [$gate getLocation] pin_x pin_y
+    set best ""
+    set net [$pin getNet]
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} { break }
+      set net   [[[$driver getInst] findITerm A] getNet]
+      set above [driver_of $net]
+      if {$above eq ""} { break }
+      set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+      if {$loads >= 8} { continue }
+      lassign [[$above getInst] getLocation] x y
+      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      set gain  [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
+      set error [expr {abs($gain - $excess)}]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $net $gain]
+      }
+    }
+    puts [format "late gated tree %s: %.3f ns late, best [lrange $best 0 0] gain [lindex $best 2]" [$gate getName] $excess]
+    if {$best ne "" && [lindex $best 2] > 0.05} {
+      lappend lifts [list $pin [lindex $best 1]]
+      dict incr added [lindex $best 1]
+    }
+  }
+}
+foreach entry $lifts {
+  lassign $entry pin net
+  set driver [driver_of $net]
+  lassign [[$driver getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_lift_$lift_count]
+  set output [odb::dbNet_create $block clock_lift_net_$lift_count]
+  $output setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $pin disconnect
+  $pin connect $output
+  incr lift_count
+}
+detailed_placement
+estimate_parasitics -placement
+puts "late gated trees lifted: $lift_count"
+
 # ============================================================================
 # Balance of the gated trees
 # ============================================================================
@@ -540,7 +629,7 @@ foreach clock {clk reg_clk} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  set target   [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+  set target   [lindex $arrivals [expr {int(0.5 * [llength $arrivals])}]]
   for {set round 0} {$round < 3} {incr round} {
     set added [delay_nets $branches $target]
     puts "$clock round $round: $added delay buffers towards [format %.3f $target] ns"
@@ -571,10 +660,10 @@ proc register_latencies {net} {
 proc outliers {net clock_mean} {
   upvar #0 latency latency
   set values [register_latencies $net]
-  if {[llength $values] && [tcl::mathfunc::min {*}$values] > $clock_mean + 0.2} {
+  if {[llength $values] && [tcl::mathfunc::min {*}$values] > $clock_mean + 0.15} {
     return [list [list late net $net [expr {[mean $values] - $clock_mean}]]]
   }
-  if {[llength $values] && [tcl::mathfunc::max {*}$values] < $clock_mean - 0.2} {
+  if {[llength $values] && [tcl::mathfunc::max {*}$values] < $clock_mean - 0.15} {
     return [list [list early net $net [expr {$clock_mean - [mean $values]}]]]
   }
   set found {}
@@ -587,9 +676,9 @@ proc outliers {net clock_mean} {
       lappend found {*}[outliers [[$inst findITerm X] getNet] $clock_mean]
     } elseif {[dict exists $latency $pin]} {
       set value [dict get $latency $pin]
-      if {$value > $clock_mean + 0.2} {
+      if {$value > $clock_mean + 0.15} {
         lappend found [list late pin $pin [expr {$value - $clock_mean}]]
-      } elseif {$value < $clock_mean - 0.2} {
+      } elseif {$value < $clock_mean - 0.15} {
         lappend found [list early pin $pin [expr {$clock_mean - $value}]]
       }
     }
@@ -597,9 +686,11 @@ proc outliers {net clock_mean} {
   return $found
 }
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
+  set final  [expr {$round == 5}]
   set delays {}
   set moves  {}
+  set lifted {}
   foreach clock {clk reg_clk} {
     set heads [list [[$block findBTerm $clock] getNet]]
     foreach inst [$block getInsts] {
@@ -647,10 +738,10 @@ for {set round 0} {$round < 3} {incr round} {
       if {![llength $values]} {
         continue
       }
-      if {[tcl::mathfunc::min {*}$values] > $clock_mean + 0.2} {
+      if {[tcl::mathfunc::min {*}$values] > $clock_mean + 0.15} {
         lappend entries [list late net $head [expr {[mean $values] - $clock_mean}]]
         lappend whole {*}[register_branches $head]
-      } elseif {[tcl::mathfunc::max {*}$values] < $clock_mean - 0.2} {
+      } elseif {[tcl::mathfunc::max {*}$values] < $clock_mean - 0.15} {
         lappend entries [list early net $head [expr {$clock_mean - [mean $values]}]]
         lappend whole {*}[register_branches $head]
       }
@@ -662,9 +753,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     foreach pin $mixed_pins {
       set value [dict get $latency $pin]
-      if {$value > $clock_mean + 0.2} {
+      if {$value > $clock_mean + 0.15} {
         lappend entries [list late pin $pin [expr {$value - $clock_mean}]]
-      } elseif {$value < $clock_mean - 0.2} {
+      } elseif {$value < $clock_mean - 0.15} {
         lappend entries [list early pin $pin [expr {$clock_mean - $value}]]
       }
     }
@@ -688,6 +779,7 @@ for {set round 0} {$round < 3} {incr round} {
       set now [late_arrival $pin]
       lassign [[$pin getInst] getLocation] pin_x pin_y
       set best ""
+      set buffered ""
       set net [$pin getNet]
       while {1} {
         set driver [driver_of $net]
@@ -702,6 +794,11 @@ for {set round 0} {$round < 3} {incr round} {
         }
         lassign [[$above getInst] getLocation] x y
         set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set gain   [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
+        set error  [expr {abs($gain - $excess)}]
+        if {$gain > 0.05 && ($buffered eq "" || $error < [lindex $buffered 0])} {
+          set buffered [list $error $net]
+        }
         if {$length > 150} {
           continue
         }
@@ -711,14 +808,22 @@ for {set round 0} {$round < 3} {incr round} {
           set best [list $error $net]
         }
       }
-      if {$best ne ""} {
+      if {$final} {
+        if {$buffered ne ""} {
+          lappend lifted [list $pin [lindex $buffered 1]]
+          dict incr added [lindex $buffered 1]
+        }
+      } elseif {$best ne ""} {
         lappend moves [list $pin [lindex $best 1]]
         dict incr added [lindex $best 1]
       }
     }
   }
-  if {![llength $delays] && ![llength $moves]} {
-    break
+  if {$final} {
+    set delays {}
+  } elseif {![llength $delays] && ![llength $moves]} {
+    set round 4
+    continue
   }
 
   foreach entry $delays {
@@ -746,7 +851,21 @@ for {set round 0} {$round < 3} {incr round} {
     $pin disconnect
     $pin connect $net
   }
-  puts "outliers round $round: [llength $delays] delayed, [llength $moves] moved up"
+  foreach entry $lifted {
+    lassign $entry pin net
+    lassign [[[driver_of $net] getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_lift_$lift_count]
+    set output [odb::dbNet_create $block clock_lift_net_$lift_count]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    $pin disconnect
+    $pin connect $output
+    [$buffer findITerm X] connect $output
+    incr lift_count
+  }
+  puts "outliers round $round: [llength $delays] delayed, [llength $moves] moved up, [llength $lifted] lifted by a buffer"
   detailed_placement
   estimate_parasitics -placement
 }
@@ -857,6 +976,34 @@ while {1} {
 }
 puts "buffers without loads removed: [llength $unloaded]"
 
+# ============================================================================
+# Common trunk
+# ============================================================================
+
+# The chip is balanced to release 1.0's insertion delay, and this tree is
+# shallower. The difference goes back as buffers at the head of clk, which
+# delay every sink alike. The target is release 1.0's mean register latency
+# at this stage (run RL1, placement parasitics, slow corner, latest arrival).
+set trunk_target 3.821
+set trunk_count  0
+set clock_net    [[$block findBTerm clk] getNet]
+set first_load   [lindex [lmap pin [$clock_net getITerms] {expr {[$pin isOutputSignal] ? [continue] : [$pin getInst]}}] 0]
+lassign [$first_load getLocation] trunk_x trunk_y
+estimate_parasitics -placement
+set trunk_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
+set trunk_step 0.1
+while {$trunk_target - $trunk_mean > $trunk_step / 2 && $trunk_count < 12} {
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets clk] \
+    -location [list [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]] \
+    -buffer_name clock_trunk_$trunk_count -net_name clock_trunk_net
+  incr trunk_count
+  estimate_parasitics -placement
+  set latest [mean [lmap pin $flop_pins {late_arrival $pin}]]
+  set trunk_step [expr {$latest - $trunk_mean}]
+  set trunk_mean $latest
+}
+puts [format "common trunk: %d buffers, register mean %.3f ns against %.3f ns" $trunk_count $trunk_mean $trunk_target]
+
 # Repeaters on long macro branches
 estimate_parasitics -placement
 repair_clock_nets
@@ -879,11 +1026,84 @@ estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
-repair_timing -hold  -hold_margin  0.05
+repair_timing -hold  -hold_margin  0.05 -setup_margin $::setup_keep
 
 # Legal placement
 detailed_placement
-optimize_mirroring
+
+# ============================================================================
+# Mirroring
+# ============================================================================
+
+# optimize_mirroring visits nets of equal length in the order of their
+# addresses in memory, and keeps a flip that leaves the length unchanged, so
+# the stacked delay buffers of the tree were flipped differently from run to
+# run. The same pass is made here on nets sorted by length and then by name.
+# Supply nets and nets of over 100 pins are left out, as in the tool.
+proc box_length {net} {
+  set box [$net getTermBBox]
+  return [expr {[$box dx] + [$box dy]}]
+}
+
+set mirror_nets {}
+set net_lengths {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+    continue
+  }
+  dict set mirror_nets $net 1
+  lappend net_lengths [list [box_length $net] [$net getName] $net]
+}
+set net_lengths [lsort -integer -decreasing -index 0 [lsort -index 1 $net_lengths]]
+
+# Cells with a pin on the edge of a net box, longest nets first
+set candidates {}
+foreach entry $net_lengths {
+  set net [lindex $entry 2]
+  set box [$net getTermBBox]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[dict exists $candidates $inst] || ![$inst isCore] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+      dict set candidates $inst 1
+    }
+  }
+}
+
+# Box length over the pins of a cell
+proc pin_length {inst} {
+  upvar #0 mirror_nets mirror_nets
+  set length 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [dict exists $mirror_nets $net]} {
+      incr length [box_length $net]
+    }
+  }
+  return $length
+}
+
+# A flip is kept unless it lengthens the nets
+set flip     {R0 MY MY R0 MX R180 R180 MX}
+set mirrored 0
+foreach inst [dict keys $candidates] {
+  set length [pin_length $inst]
+  set orient [$inst getOrient]
+  $inst setLocationOrient [dict get $flip $orient]
+  if {[pin_length $inst] > $length} {
+    $inst setLocationOrient $orient
+  } else {
+    incr mirrored
+  }
+}
+set before [tcl::mathop::+ {*}[lmap entry $net_lengths {lindex $entry 0}]]
+set after  [tcl::mathop::+ {*}[lmap entry $net_lengths {box_length [lindex $entry 2]}]]
+puts [format "mirrored %d cells, net boxes %.1f um before and %.1f um after" $mirrored \
+  [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
+
 check_placement -verbose -report_file_name $build/4_cts_legality.rpt
 global_connect
 
@@ -974,7 +1194,8 @@ foreach gate $root_gates {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [corner_arrival [$gate findITerm CLK] slow]]
 }
 puts $report "fanout splits: $split_count, delay buffers: $delay_count, macro clock buffers: $macro_count"
-puts $report "band roots: $band_buffer_count, leaf drivers moved into their band: $regional_moves, band siblings: $regional_siblings, leaves left crossing: [llength $regional_left], buffers without loads removed: [llength $unloaded]"
+puts $report "leaf buffers resized: $leaf_count, gate output buffers: $gate_buffers, late gated trees lifted: $lift_count, common trunk buffers: $trunk_count"
+puts $report "leaf drivers moved into their band: $regional_moves, band siblings: $regional_siblings, leaves left crossing: [llength $regional_left], buffers without loads removed: [llength $unloaded]"
 close $report
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/4_cts.rpt

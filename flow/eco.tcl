@@ -161,7 +161,7 @@ if {[file exists flow/eco_hold_pins.txt]} {
 # limit is 0.6 ns, clear of sign-off's derated bar.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin $::setup_keep
 
 # Buffers and inverters that drive nothing are removed, whether repair or
 # the clock tree left them, and their drivers are checked again. Any other

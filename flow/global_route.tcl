@@ -67,7 +67,7 @@ for {set round 1} {$round <= 2} {incr round} {
   # Slew, capacitance, setup and hold
   repair_design -slew_margin 40 -cap_margin 20
   repair_timing -setup -setup_margin 0.10 -repair_tns 100
-  repair_timing -hold  -hold_margin  0.10
+  repair_timing -hold  -hold_margin  0.10 -setup_margin $::setup_keep
   detailed_placement
 
   set routed [catch {

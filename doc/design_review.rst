@@ -91,3 +91,31 @@ S3    An image armed without a drain ends while its last  serious   The accumula
       no running image, no drain and no token in P9 to              buffer, and running, draining and clearing.
       P12 and closes, and the beat's update is lost.
 ====  ==================================================  ========  ==============================================  ===========================
+
+Release 1.1
+===========
+
+The plan of release 1.1 (specification, section 18) was reviewed in one
+further pass against the requirements, the rest of the plan and the signed-off
+release 1.0. Its faults are listed below with the fix now in the plan and
+the run or check that must cover each.
+
+====  ==================================================  ==============================================  ===========================
+id    failing case                                        fix                                             covering test or run
+====  ==================================================  ==============================================  ===========================
+V1    A shorter tree moves every port budget earlier      The insertion delay of each clock stays within  views check (latency items
+      against the ``clk`` pin, so a chip balanced for     0.1 ns of 1.0's at both corners, and depth      against run RL1's reports);
+      1.0 launches pixels late and captures ``res_*``     saved returns as a common trunk at the port.    Liberty port arcs are not
+      late.                                                                                               compared
+V2    A twelve-register leaf fails the sign-off's         The tree keeps at most eight loads a net, and   sign-off electrical and
+      fanout limit of eight on clock nets, although its   fewer levels come from removing the stages      clocks checks
+      slew would allow it.                                that 1.0 added.
+V3    The area-mapped netlist leaves the starting         Synthesis is unchanged, and power is recovered  floorplan check on the
+      utilization window of 53% plus or minus 0.5%.       after placement.                                netlist of each run
+V4    Hold repair and sizing for power spend the setup    Both keep 0.45 ns of setup slack, the target;   slack after the tree,
+      margin that a better tree gives back.               setup repair keeps its 0.1 ns.                  global route and ECO in the
+                                                                                                          run record; sign-off setup
+V5    Under the three-attempt clause, 1.1 could replace   The clause covers the recovery figures only,    ``signoff run --release``
+      1.0 with a missed requirement target.               and 1.1 is released only with SIGNOFF PASS and  on the 1.1 build
+                                                          every requirement target met.
+====  ==================================================  ==============================================  ===========================

@@ -874,10 +874,12 @@ for {set round 0} {$round < 6} {incr round} {
 # Early macro clocks
 # ============================================================================
 
-# Every macro is clocked about 0.4 ns ahead of the registers, for the hold
+# Every macro is clocked about 0.35 ns ahead of the registers, for the hold
 # of its inputs and for both read paths. Each macro gets a buffer of its
 # own, hung on the highest net of its branch that is still late enough, and
-# placed beside that net's driver so that the branch keeps its load.
+# placed beside that net's driver so that the branch keeps its load. Routing
+# adds about 0.1 ns to the lead (run RL1: 0.42 ns at global route, 0.51 ns
+# signed off), and the specification allows 0.5 ns.
 set flop_pins {}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
@@ -887,7 +889,7 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
-set macro_target [expr {$flop_mean - 0.40}]
+set macro_target [expr {$flop_mean - 0.35}]
 
 set macro_count 0
 foreach inst [$block getInsts] {

@@ -865,6 +865,11 @@ four-state simulation     no control output unknown after reset (Icarus)
 floorplan and scan        placed utilization, keep-outs, pin sides, macro orientation,
                           chains and routing layers as in sections 12 and 13, and
                           nothing on TopMetal2
+hand-off views            every view present at each corner, ports against the layout,
+                          and the abstract and clock latencies against release 1.0
+                          (section 18)
+SRAM cell merge           each sub-cell shared by the two SRAM libraries identical in
+                          both, and written once into the GDS
 ========================  =================================================================
 
 17.3 Sign-off

@@ -1,0 +1,273 @@
+.. ==========================================================================
+.. release_1_1.rst : power split, clock tree and power recovery of 1.1
+.. ==========================================================================
+
+=====================================
+Chert-ROI release 1.1 recovery runs
+=====================================
+
+Release 1.1 recovers power and clock-tree margin from release 1.0 without
+changing the RTL, the outline, the pins or the insertion delay
+(specification, section 18). The runs below split 1.0's power, change the
+clock tree and measure each change at the clock-tree stage and at global
+route, before any detailed route. Slacks are the flow's own at the slow
+corner for setup and the fast corner for hold, with placement estimates at
+the clock tree and the router's estimate at global route.
+
+Power split of release 1.0
+==========================
+
+``make power-split`` splits the full-load standard-cell power (typical
+corner, final netlist and extraction, the workload's full-load window) by
+group. On run RL1's build it gives the table below, and the groups add up
+to the 52.083 mW of ``make power-figures``.
+
+================================  ======  =========
+group                             cells   mW
+================================  ======  =========
+clock tree buffers and wires      1,489   13.835
+clock gates                       63      0.260
+register clock pins               3,411   9.319
+registers, rest of their power    3,411   9.459
+scatter array                     18,180  7.942
+correction lanes                  10,858  3.678
+bank sums                         1,832   0.563
+accumulators                      4,924   1.757
+other logic                       3,788   0.253
+hold buffers                      1,059   0.771
+repair buffers                    3,951   4.246
+================================  ======  =========
+
+The registers and their clock pins (18.8 mW) and the logic follow from the
+frozen RTL and the workload. The clock tree is the one group that the
+flow decides, and at 26.6% it is the largest. Its 1,489 cells are 961
+builder buffers, 229 builder delay buffers, 217 balancing delay cells, 25
+band roots, 18 fanout splits, 8 macro clock buffers and 5 band siblings,
+with 154 mm of routed wire. The registers of ``clk`` are reached after up
+to 32 levels, and the tree's full table is kept with the split
+(``runs/power_split_rl1.txt``).
+
+Clock tree
+==========
+
+Scratch runs of ``flow/cts.tcl`` on run RL1's placed database, which every
+build of 1.0 repeats exactly. The stages that 1.0 added, and what becomes of
+each, are listed below.
+
+=======================  =========================================  ==============================================
+1.0 stage                miss it guarded against                    in 1.1
+=======================  =========================================  ==============================================
+band roots (25 buf_16)   leaf nets round a macro of the             removed; the regional leaf pass alone keeps
+                         accumulator column, the clock slew and     leaf drivers in their registers' band (2 leaves
+                         port skew misses of runs F1 and F2         of 784 left crossing, none in 1.0)
+balancing delay cells    gated trees up to 0.7 ns apart             the builder balances levels across the gates
+(217 buf_4)                                                         (``-balance_levels``); 60 to 70 cells remain
+band siblings, far       a leaf across a band, registers up to      kept
+register moves           1 mm from their leaf
+outliers, 3 rounds at    single late or early branches              5 rounds at 0.15 ns from the mean, and a last
+0.2 ns                                                              round that clocks late branches from higher
+                                                                    up through a buffer of their own
+early macro clocks       macro input hold, both read paths          kept, 0.35 ns ahead at the tree instead of 0.40
+=======================  =========================================  ==============================================
+
+New stages: gates whose output spans over 150 um get a buffer beside them,
+since ``sg13g2_slgcp_1`` alone left 1.1 ns of slew on the stage-10 gate;
+gated trees late as a whole by over 0.1 ns are clocked from higher up in
+their parent tree; leaf buffers are sized down to ``sg13g2_buf_4``; and a
+trunk of ``sg13g2_buf_8`` at the ``clk`` port brings the register mean back
+to 1.0's at this stage (3.821 ns, latest arrival, placement estimates).
+
+The runs are listed below, each at the end of the clock-tree stage
+(placement estimates, mid of the early and late arrivals, as in
+``4_cts.rpt``).
+
+=====  ===========================================  ======  ============  ======  ======  =====
+run    change                                       skew    mean slow /   max     delay   slew
+                                                    (ns)    fast (ns)     (ns)    cells   (ns)
+=====  ===========================================  ======  ============  ======  ======  =====
+K4     release 1.0 (run RL1's tree)                 0.538   3.639 / 1.728 4.001   263     0.112
+K5     no band roots, ``-balance_levels``           0.938   3.244 / 1.548 3.996   122     1.092
+K6     K5, late gated trees lifted                  0.504   3.120 / 1.497 3.441   50      0.173
+K7     K6, branches balanced to the median          0.826   3.093 / 1.485 3.733   73      1.106
+K8     K7, outliers 5 rounds at 0.15 ns             0.796   3.096 / 1.486 3.733   92      1.107
+K9     K8, buffers at wide gate outputs             0.429   3.062 / 1.474 3.365   119     0.178
+K10    K9, buffered lift in every round             0.671   3.074 / 1.479 3.606   137     0.178
+K11    K9, common trunk                             0.429   3.628 / 1.714 3.930   119     0.178
+K12    K11, leaf buffers ``sg13g2_buf_4``           0.427   3.653 / 1.723 3.957   131     0.188
+K13    K12, buffered lift in a last round only,     0.436   3.653 / 1.723 3.967   131     0.188
+       mirroring pass (commit ``412102b``)
+K14    K13, single-load builder buffers             4.146   3.633 / 1.705 5.712   n/a     n/a
+       ``sg13g2_buf_4``
+K15    K13, outliers at 0.10 ns                     0.841   3.615 / 1.705 4.062   1,219   0.171
+K16    K13, late gated trees lifted again after     0.609   3.643 / 1.719 3.957   n/a     n/a
+       the balance
+K17    commit ``9c3850a``, no move or lift onto a   0.447   3.640 / 1.718 3.957   131     0.188
+       net that a clock gate drives
+=====  ===========================================  ======  ============  ======  ======  =====
+
+K5 shows the builder's levels balanced across the gates: the bulk of the
+registers lies within 0.15 ns, against 0.54 ns in K4, but the stage-9 and
+stage-10 token trees, the output buffer and a few leaves lag by up to
+0.7 ns. The slew column of K5, K7 and K8 is the stage-10 gate driving 630 um
+of branches, which K9's gate buffers cure. K10 and K15 show that a tighter
+outlier pass oscillates: a lift or a delay cell in one round makes new
+outliers in the next, and K15 ended with 1,219 delay cells. K14 sized down the
+builder's single-load buffers, most of them the delay chains that balance
+the registers clocked straight from ``clk`` against the gated trees. The
+window counters then reached their clock through chains of over 15 small
+buffers, 2.1 ns after the mean, and the balance passes could not take that
+out, so those buffers keep the builder's size.
+In K16 a second lift of whole gated trees after the balance moved six more
+trees, among them ``lanes[3].correction.gates[2]``, whose registers spread
+from 3.80 to 4.17 ns. Moved as a whole, its early registers became the
+earliest of the clock. K13 is committed, with the macros then clocked
+0.35 ns ahead instead of 0.40 (commit ``9c3850a``).
+
+The late tail of K13 has three sources. The outlier pass had hung seven
+branches on the output of the clock gate of ``lanes[3].correction.gates[2]``,
+whose weak drive then took 0.69 ns through the gate, and 45 of its registers
+arrived 0.3 ns after the mean. K17 allows moves and lifts onto buffer
+outputs only, and that tail is gone (63 registers more than 0.15 ns after
+the mean, against 110), but the maximum is unchanged. The output buffer's
+registers stand along the east edge, 1.1 mm from top to bottom, and its
+tree reaches the top leaves through a 1,132 um net in the strip east of the
+accumulator column (0.19 to 0.31 ns late). ``output_buffer.res_valid``
+hangs on a branch of the registers clocked straight from ``clk`` that
+crosses the column (0.16 ns late). K17 is not committed, because it has not
+been taken through a whole run.
+
+Global route and power
+======================
+
+The runs below take a clock-tree database of the table above through
+``flow/global_route.tcl``. Power is that of ``make power-grt``: the globally
+routed database with placement-estimated parasitics at the typical corner
+and the workload's full-load window. On run RL1's own global-route database
+it gives 52.119 mW of cells, against 52.083 mW on RL1's final netlist and
+extraction, so a change can be judged here.
+
+=====  =================================  ========  ==============  =====  =========  =========
+run    tree and change                    setup     hold slow /     hold   cells      clock tree
+                                          (ns)      fast (ns)       bufs   (mW)       (mW)
+=====  =================================  ========  ==============  =====  =========  =========
+RL1    release 1.0                        +0.131    +0.120 / +0.061 n/a    52.119     13.976
+G5     K9, hold repair as in 1.0          +0.504    +0.266 / +0.061 218    not run    not run
+G6     K11, power recovery                +0.271    +0.276 / +0.061 60     50.527     12.469
+G7     K12, power recovery                +0.309    +0.210 / +0.067 98     48.068     10.041
+G8     K11, no power recovery             +0.316    +0.271 / +0.061 63     not run    not run
+G9     K13 (commit ``412102b``)           +0.401    +0.185 / +0.067 120    48.218     10.082
+G10    K17                                +0.287    +0.239 / +0.064 43     not run    not run
+=====  =================================  ========  ==============  =====  =========  =========
+
+The hold buffers are those that global route adds in its two repair rounds.
+From G6 on, hold repair keeps 0.45 ns of setup slack. From G8 on the worst
+setup endpoint is ``input_buffer.pix_ready``, launched by
+``output_buffer.res_valid`` across the core through the control and window
+logic, with the launch clock 0.57 ns after the capture clock. The
+accumulate path follows at +0.47 to +0.57 ns. The router's final estimate
+reads the ``pix_ready`` path 0.35 ns slower than the frozen parasitics of
+the repair rounds do (G10: +0.287 against +0.632 ns on the same database),
+so repair at this stage does not see it.
+
+Three levers were measured against the 10% target (46.87 mW).
+
+1. The tree without band roots and most balancing cells (G6 against RL1)
+   saved 1.5 mW of tree power, with 1,209 tree cells against 1,489.
+2. Leaf buffers at a quarter of the builder's drive (G7 against G6) saved
+   another 2.4 mW of tree power. Their clock pins stay well inside the
+   150 ps limit at the typical corner.
+3. ``repair_timing -recover_power 100`` after the first repair round, with
+   the setup uncertainty of both clocks raised by 0.45 ns so that it keeps
+   that slack, resized 1,760 cells and saved under 0.1 mW (the scatter array
+   7.923 to 7.904 mW, the lanes 3.684 to 3.660 mW). Its downsized cells
+   left 1,028 slew misses for the second round's repair, and setup fell to
+   +0.271 ns on the accumulate path, whose cells it had sized down, against
+   +0.57 ns without it (G9). It is left out of the flow.
+
+The registers and their clock pins (18.9 mW), the logic (14.0 mW) and the
+repair buffers (4.3 mW) change by less than 1% between the runs, so at
+global route the best build, G9, stands at 48.2 mW, 7.5% below 1.0's and
+1.35 mW above the target. The remaining tree power is mostly the leaf level:
+the 3,411 clock pins and 141 mm of tree wire switch at every cycle of an
+open gate.
+
+Repeatable builds
+=================
+
+Runs C1 and RL1, and a third fresh build of ``b00139f``, had identical
+clock-tree logs up to the stage's last legalisation, where
+``optimize_mirroring`` gave 2,198,816.2, 2,198,813.1 and 2,198,817.1 um of
+HPWL. DEFs written from C1's and RL1's ``4_cts.odb`` differ only in the
+orientation of ``delaybuf_216_clk`` and ``delaybuf_217_clk``. Eight runs of
+the stage from one placed database, with four threads, gave three different
+DEFs, each differing in the orientation of some of ``delaybuf_213_clk`` to
+``delaybuf_217_clk``, a chain of builder delay buffers stacked in
+neighbouring rows at x = 811 um. ``setarch -R`` (no address randomisation)
+did not help: four such runs gave three results.
+
+Cause. The mirroring visits nets of equal length in the order of a hash
+map keyed by their addresses, and keeps a flip that leaves the length
+unchanged. In a stack of tied buffers the visiting order decides the
+orientations, and the addresses change from run to run. Fix. The clock-tree
+stage makes the same pass in Tcl over nets sorted by length and then name
+(``flow/cts.tcl``, section Mirroring). On the database saved just before
+mirroring it gives 2,219,592.3 to 2,198,817.1 um, the commonest result of
+the tool, in 12 s.
+
+With the fix, three fresh runs of the stage (two in one folder, one in
+another) gave byte-identical results, ``4_cts.odb`` md5
+``0ff2a111f8f281b2144a7a10fc97f5c2`` and ``4_cts.def`` md5
+``1a2d85db9faeadfb9cf35f84854e8a93``, and two global routes from that
+database gave identical ``5_1_grt.odb`` (md5
+``c382380c1a75b23f2de52c7809e6b6e1``), DEF and SPEF. Three runs are weak
+evidence against a fault that showed in three of eight, so the pass's order
+not depending on memory is the stronger argument. Detailed placement still
+calls ``optimize_mirroring``. Its result has repeated in every build so far
+(every ``3_3_dplace.odb`` has one md5), but it carries the same hazard.
+These runs used release 1.0's tree, with band roots, and the fix.
+
+On release 1.1's tree, two fresh builds of commit ``9c3850a`` with empty
+build folders, run C2 and a second one through ``make cts``, gave the same
+``4_cts.odb`` (md5 ``591229fc1f1bf0630855b3ff13e7b04f``) and the same DEF
+written from it (md5 ``4b318f910932baeaf47de83cea6f3a04``), and their logs
+differ in run times only. Taken on through ``make grt``, both wrote the same
+``5_1_grt.rpt`` and, read back, the same DEF (md5
+``8a88a85390c973e46e1ad46f82dde44f``) and route guides (md5
+``1f47a97b8bad0a180ee5d8179a4191b6``); the two ``5_1_grt.odb`` files
+themselves differ byte-wise.
+
+GDS merge
+=========
+
+The two SRAM libraries share 37 sub-cells by name (32 ``RSC_IHPSG13_*``
+cells, ``VIA_M1_Activ_db_0x02835b9b`` and four ``lvsres_db_*``). Read one
+after the other into the stream, each held every shape twice: 3,528 shapes
+in RL1's GDS against 1,764 in one library's copies. ``flow/gds_merge.py``
+now writes the SRAM cells into one library first. A shared cell is written
+once, after a check that both copies have the same shapes on every layer,
+the same instances and the same texts; it fails on any difference. Text
+alignment is not compared, because the kit's copies differ there (148
+labels in 36 cells are centred in one library and not in the other), and the
+merge says so in a note.
+
+On a copy of RL1's DEF the new stream gives the same 339 cells and
+placements. A flattened XOR against RL1's GDS on every layer found no
+difference (``strmxor``, 13 min), and the flattened top holds 50,254,597
+shapes against 58,872,613. The ``[[fault]]`` entry
+``gds_merge_sram_copy_damaged`` moves one Metal1 shape of
+``RSC_IHPSG13_INVX2`` by 1 nm in a copy of the dual-port library, and the
+merge then fails on that cell.
+
+Drop-in check
+=============
+
+``make check-views`` also compares the built abstract with the integration
+notes: the outline, each of the 312 signal pins (name, edge, layer,
+direction, size and centre within 0.005 um, the notes' rounding) and the
+supply straps. It compares the mean register latency of ``clk`` and
+``reg_clk`` at each corner with run RL1's reports, copied to
+``checks/reference``, within 0.1 ns, and holds the earliest and latest
+register to 1.0's range widened by 0.1 ns. On RL1's build it passes 33 of 33
+items. ``views_lef_pin_moved`` moves ``pix_valid`` 3 um and fails the pins
+item. A latency report 0.2 ns late failed the latency item when run by hand.
+The Liberty port arcs are not compared with 1.0's.

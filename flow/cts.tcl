@@ -517,7 +517,8 @@ foreach clock {clk reg_clk} {
       set above [driver_of $net]
       if {$above eq ""} { break }
       set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-      if {$loads >= 8} { continue }
+      # A clock gate drives weakly, and a further load slows its whole tree
+      if {$loads >= 8 || ![is_buffer [$above getInst]]} { continue }
       lassign [[$above getInst] getLocation] x y
       set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       set gain  [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
@@ -789,7 +790,7 @@ for {set round 0} {$round < 6} {incr round} {
         set net   [[[$driver getInst] findITerm A] getNet]
         set above [driver_of $net]
         set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-        if {$above eq "" || $loads >= 8 || ![same_side $pin $above]} {
+        if {$above eq "" || ![is_buffer [$above getInst]] || $loads >= 8 || ![same_side $pin $above]} {
           continue
         }
         lassign [[$above getInst] getLocation] x y

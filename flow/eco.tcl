@@ -59,13 +59,14 @@ puts "eco: $before_summary"
 # Margins that the repair works to, and below which the stage edits. Hold
 # repair times the nets that it adds on placed estimates, and their routed
 # wires have taken up to 30 ps of fast-corner hold back, so it works to
-# 0.1 ns.
+# 0.1 ns. The stage also edits when setup is under its target, for the
+# delay cells at early capture clocks below.
 set setup_margin 0.10
 set hold_margin  0.10
 set needed 0
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] * 1e9 < $setup_margin || [sta::worst_slack_scene $scene min] * 1e9 < $hold_margin} {
+  if {[sta::worst_slack_scene $scene max] * 1e9 < $::setup_keep || [sta::worst_slack_scene $scene min] * 1e9 < $hold_margin} {
     set needed 1
   }
 }
@@ -155,6 +156,28 @@ if {[file exists flow/eco_hold_pins.txt]} {
     incr eco_count
   }
   close $file
+}
+
+# Registers that capture below the setup target get delay cells ahead of
+# their clock pin, as far as their own paths have slack to give, two at most
+set skew_count 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+                -slack_max $::setup_keep] {
+  set slack [get_property $path slack]
+  set inst  [get_cells -of_objects [get_property $path endpoint]]
+  if {![string match {*df*} [get_property $inst ref_name]]} {
+    continue
+  }
+  set clock_pin [get_pins [get_full_name $inst]/CLK]
+  set from      [lindex [find_timing_paths -from $inst -path_delay max -corner slow] 0]
+  set cells     [expr {min(int(ceil(($::setup_keep - $slack) / 0.135)), int(([get_property $from slack] - $::setup_keep) / 0.135), 2)}]
+  puts [format "eco: useful skew at %s, %.3f ns, own paths %.3f ns, %d delay cells" [get_full_name $inst] $slack \
+    [get_property $from slack] [expr {max($cells, 0)}]]
+  for {set index 0} {$index < $cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -buffer_name eco_skew_$skew_count -net_name eco_skew_net
+    incr skew_count
+  }
 }
 
 # Repair at both corners. The margins keep the macro pins, whose Liberty

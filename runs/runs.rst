@@ -36,6 +36,27 @@ P1      scratch   partial sign-off  n/a       n/a       n/a        n/a       n/a
 F3      6356162   sign-off          +0.517    0         +0.007     n/a       0      651,667      closure.rst
 C1      c98ff88   sign-off          +0.245    0         +0.086     n/a       0      660,413      closure.rst
 RL1     b00139f   sign-off          +0.237    0         +0.084     n/a       0      660,505      closure.rst
+BL1     dbf6552   sign-off          +0.238    0         +0.077     n/a       0      660,647      release_1_1.rst
+K5      scratch   clock tree        +0.825    0         +0.035     n/a       n/a    not kept     release_1_1.rst
+K6      scratch   clock tree        +0.842    0         +0.035     n/a       n/a    not kept     release_1_1.rst
+K7      scratch   clock tree        +0.842    0         +0.035     n/a       n/a    not kept     release_1_1.rst
+K8      scratch   clock tree        +0.842    0         +0.035     n/a       n/a    not kept     release_1_1.rst
+K9      scratch   clock tree        +0.842    0         +0.044     n/a       n/a    not kept     release_1_1.rst
+K10     scratch   clock tree        +0.683    0         +0.044     n/a       n/a    not kept     release_1_1.rst
+K11     scratch   clock tree        +0.842    0         +0.044     n/a       n/a    not kept     release_1_1.rst
+K12     scratch   clock tree        +0.802    0         +0.046     n/a       n/a    not kept     release_1_1.rst
+K13     scratch   clock tree        +0.802    0         +0.046     n/a       n/a    not kept     release_1_1.rst
+K14     scratch   clock tree        -1.413    -5.299    +0.046     n/a       n/a    not kept     release_1_1.rst
+K15     scratch   clock tree        +0.785    0         +0.036     n/a       n/a    not kept     release_1_1.rst
+K16     scratch   clock tree        +0.784    0         +0.046     n/a       n/a    not kept     release_1_1.rst
+K17     scratch   clock tree        +0.784    0         +0.046     n/a       n/a    not kept     release_1_1.rst
+G5      scratch   global route      +0.504    0         +0.061     0         n/a    not kept     release_1_1.rst
+G6      scratch   global route      +0.271    0         +0.061     0         n/a    not kept     release_1_1.rst
+G7      scratch   global route      +0.309    0         +0.067     0         n/a    not kept     release_1_1.rst
+G8      scratch   global route      +0.316    0         +0.061     0         n/a    not kept     release_1_1.rst
+G9      scratch   global route      +0.401    0         +0.067     0         n/a    not kept     release_1_1.rst
+G10     scratch   global route      +0.287    0         +0.064     0         n/a    not kept     release_1_1.rst
+E1      scratch   flow report       +0.486    0         +0.095     n/a       0      not kept     release_1_1.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -46,6 +67,11 @@ ran the script of its commit by hand, with ``signoff --only`` on nine
 checks, X1 with five, and P1 is ``signoff --only power,ir`` on E2's final
 database. RL1 is the release run of release 1.0: ``make signoff`` without
 ``--record`` in a fresh checkout, then ``signoff --release`` on its build.
+BL1 rebuilt release 1.0 in the same way at a later commit with the same
+flow, and failed only the sign-off's record check. K5 to K17 are scratch
+runs of the clock-tree stage and G5 to G10 of global route, all on run
+RL1's placed database, which every build repeats, and E1 runs the ECO and
+finishing stages on run C2's routed database.
 From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure
 before hold repair. At global route (G) they come from the router's

@@ -259,7 +259,24 @@ differ in run times only. Taken on through ``make grt``, both wrote the same
 ``5_1_grt.rpt`` and, read back, the same DEF (md5
 ``8a88a85390c973e46e1ad46f82dde44f``) and route guides (md5
 ``1f47a97b8bad0a180ee5d8179a4191b6``); the two ``5_1_grt.odb`` files
-themselves differ byte-wise.
+themselves differ byte-wise. The second build then went on through ``make
+gds``, and its results equal run C2's, as listed below.
+
+==========================  ==================================  ================================
+file                        md5 (both builds)                   note
+==========================  ==================================  ================================
+``5_2_route.odb``           ``81abbfcf1bb3c8f9bfb2b3e1b1570503``  byte-identical
+``6_final.def``             ``f7bda6ff93218819bdb74da4da394bd8``  byte-identical
+``6_final.v``               ``a69e766930e0516c66ffb5cbeea4679f``  byte-identical
+``6_final_slow.spef``       ``c313c18fcce4c1f18a6f54a83aa68a5b``  without the ``*DATE`` line
+``6_final_fast.spef``       ``69c3a54cfe8e2c53cb2b1b50034c7122``  without the ``*DATE`` line
+``6_final_typ.spef``        ``7e79345dc925d80526df3b991b1464aa``  without the ``*DATE`` line
+``6_final.gds``             n/a                                 ``strmcmp`` finds no difference;
+                                                                1,360 bytes of dates differ
+==========================  ==================================  ================================
+
+So with four threads a stage the whole flow of commit ``9c3850a`` repeats,
+as the Makefile's comment says.
 
 GDS merge
 =========

@@ -18,11 +18,20 @@ signoff/chert_roi.toml --release` then gave **SIGNOFF PASS** on the same
 build with nothing open (`runs/signoff_rl1.txt`). Run C1, `make signoff
 SIGNOFF_FLAGS=--record` at `c98ff88` (the same flow but for the views
 stage that writes the clock latencies), wrote that record.
+Release 1.0 stays buildable from its commit (`git checkout b00139f`, then
+`make signoff`). The branch has moved on to release 1.1, a power and
+clock-tree recovery that must be a drop-in replacement for 1.0
+(specification, section 18). Release 1.1 is **not made**: its flow is
+committed, and its first recording run, C2 at commit `9c3850a`, is listed
+below with what it reached.
+
 The flow runs from RTL to GDS and the hand-off views: synthesis, floorplan
 on the outline frozen at RTL freeze, scan, power grid, placement, a clock
-tree built band by band round the accumulator column, global and detailed
+tree whose levels the builder balances across the clock gates, with a
+common trunk that keeps 1.0's insertion delay, global and detailed
 routing, a data-path ECO on extracted slow and fast parasitics, fill,
-extraction, the GDS stream and `make views`.
+extraction, the GDS stream (the SRAM libraries merged first) and `make
+views`.
 
 ![Layout of chert_roi, run RL1](runs/layout.png)
 
@@ -35,9 +44,10 @@ TopMetal2, idle-power and view figures come from the own checks that `make
 signoff` ran on the same products, and the power split from `make
 power-figures` on RL1's build. Slacks are the worst over both modes; setup
 is worst at the slow corner (1.08 V, 125 C), hold at the fast one (1.32 V,
--40 C for the cells, -55 C for the SRAMs). Later commits change documents
-and run records only. The run records are `runs/closure.rst` and
-`runs/runs.rst`.
+-40 C for the cells, -55 C for the SRAMs). The commits after release 1.0
+change the flow towards release 1.1, whose figures are given in their own
+section below. The run records are `runs/closure.rst`,
+`runs/release_1_1.rst` and `runs/runs.rst`.
 
 | target                                   | required                          | measured (run RL1)                         | state  |
 |------------------------------------------|-----------------------------------|--------------------------------------------|--------|
@@ -78,6 +88,30 @@ idle and full-load figures of the integration notes come from
 Run C1 gave +0.245 ns setup, +0.086 ns hold and 0.315 ns port skew on the
 same flow (`runs/closure.rst`).
 
+## Release 1.1
+
+Release 1.1 must take at least 10% off the standard-cell power at full
+load and give back the setup margin and clock skew that 1.0's band-built
+tree cost, with the outline, pins, insertion delay and every requirement
+unchanged (specification, section 18). Its targets are listed below with
+release 1.0's figures and those of run C2, the first whole run of 1.1's
+flow (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `9c3850a`
+with an empty build folder). Power comes from `make power-figures` and
+`make power-split` on C2's build, timing from its sign-off.
+
+| figure | 1.0 (RL1) | 1.1 target | run C2 | state |
+|---|---|---|---|---|
+C2_TABLE
+
+The runs and what each change gained are in `runs/release_1_1.rst`. The
+power split of 1.0 put 26.6% of the cell power in the clock tree. Removing
+the band roots and most balancing cells, letting the tree builder balance
+levels across the clock gates and sizing the leaf buffers down took the
+tree from 13.85 to 10.12 mW. Resizing the logic for power saved under
+0.1 mW at global route and cost setup, so it was left out. The registers,
+their clock pins and the logic, 33 mW together, are set by the frozen RTL
+and the workload.
+
 ## Closed and open
 
 Closed: the specification, interface specification and integration
@@ -90,28 +124,32 @@ report of the routed runs asked for an RTL change.
 
 Open and known weaknesses:
 
-- Two builds of one commit are not bit-identical: the last legalisation of
-  the clock-tree stage (mirroring) gave 2,198,813 um of HPWL in RL1 against
-  2,198,816 um in C1, and the routes and ECO differ from there (setup
-  +0.237 against +0.245 ns, hold +0.084 against +0.086 ns). The record
-  check's 2% holds, but the views of a new build are not RL1's.
-  The Makefile's comment that four threads make runs repeat exactly is
-  therefore too strong; it is left as it stands at the release commit.
+- Release 1.1 is not made (section Release 1.1). Run C2 is its first
+  recording run, RESULT_C2
+- Two builds of release 1.0's flow are not bit-identical: the clock-tree
+  stage's mirroring visited tied nets in address order. Run BL1, 1.0
+  rebuilt at `dbf6552`, therefore failed the sign-off's record check
+  (1,024 excepted endpoints against the record's 1,020) although every
+  other check and figure matched. In 1.1's flow the pass visits nets by
+  length and name, and two fresh builds of `9c3850a` gave the same final
+  DEF, netlist and SPEF (apart from the date line) and a GDS with no
+  difference but its dates (checksums in `runs/release_1_1.rst`), so the
+  Makefile's comment on exact repeats now holds. Detailed placement still
+  calls the tool's mirroring, which has repeated in every build so far.
 - The release run ran 590 rules of the kit's DRC deck (the sign-off leaves
   the kit's extra rules out of a release of over 10,000 cells); the `make
   signoff` run before it ran 862 on the same GDS and found no violation.
-- Setup margin is +0.237 ns (C1: +0.245 ns), down from +0.501 ns in run
-  F2: the tree built by band is about 0.5 ns deeper and spreads 0.54 ns at the slow corner
-  against 0.31 ns, so the bank registers that capture the macro reads are
-  clocked closer to the macros. The balance passes of `flow/cts.tcl` are
-  coarse (one delay cell at a time, late subtrees moved within 150 um).
-- The earliest macro clock pin arrives 0.508 ns before the register mean
-  at the slow corner (C1: 0.511 ns), 0.008 ns more than the 0.5 ns that
-  the specification allows for in its macro hold budget (section 14); sign-off hold and
-  setup pass on every macro pin, and the clock-tree stage had it at 0.43 ns
-  on placement estimates.
-- Four clock nets that feed clock-gate inputs still reach across a band of
-  the accumulator column; no register leaf does.
+- In release 1.0 the setup margin is +0.237 ns, down from +0.501 ns in run
+  F2, because the tree built by band is about 0.5 ns deeper and spreads
+  0.667 ns, and the earliest macro clock pin arrives 0.508 ns before the
+  register mean, 0.008 ns over the 0.5 ns that the specification allows
+  for (section 14). Both are recovery figures of 1.1.
+- In 1.1's tree two register leaves and 34 upper clock nets reach across a
+  band of the accumulator column (1.0: 17 nets, none of them a register
+  leaf). The output buffer's registers stand along the east edge and are
+  reached through a 1.1 mm net in the strip east of the column.
+- The views check compares the abstract and the clock latencies with
+  release 1.0, but not the Liberty port arcs.
 - The drc check of `signoff` does not judge metal density ("density was not
   checked"), and no metal fill is drawn (fill cells only); the SRAM macros
   are black boxes to drc and lvs.

@@ -314,6 +314,69 @@ items. ``views_lef_pin_moved`` moves ``pix_valid`` 3 um and fails the pins
 item. A latency report 0.2 ns late failed the latency item when run by hand.
 The Liberty port arcs are not compared with 1.0's.
 
+C2: first recording run of release 1.1
+======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``9c3850a`` with an empty build folder gave SIGNOFF PASS, 30 checks passed
+(``runs/signoff_c2.txt``, record ``runs/signoff_c2.csv``). Its figures are
+listed below against baseline BL1. Power and latencies from the power split
+are the own scripts' (typical corner for power, no derate for latency), the
+rest the sign-off's.
+
+=============================================  ============  ============  ===========
+figure                                         BL1           C2            1.1 target
+=============================================  ============  ============  ===========
+standard-cell power at full load, typical      52.100 mW     48.331 mW     46.87 mW
+clock tree buffers and wires                   13.845 mW     10.115 mW
+hold buffers (count, power)                    1,073, 0.785  936, 0.707
+sign-off power over the full-load span         102.89 mW     99.09 mW      97.6 mW
+sign-off clock power                           14.01 mW      10.32 mW
+setup slack, func, slow                        +0.2376 ns    +0.4162 ns    +0.45 ns
+hold slack, slow / fast                        +0.127 /      +0.238 /      +0.05 ns
+                                               +0.077 ns     +0.095 ns
+skew of the ``clk`` registers, slow            0.668 ns      0.521 ns      0.45 ns
+mean ``clk`` latency, slow / fast              3.470 /       3.524 /       3.454 /
+                                               1.429 ns      1.477 ns      1.425 ns
+                                                                           +-0.1 ns
+``reg_clk`` latency, slow / fast               0.741 /       0.746 /       0.741 /
+                                               0.311 ns      0.313 ns      0.311 ns
+                                                                           +-0.1 ns
+earliest macro pin before the mean, slow       0.515 ns      0.418 ns      0.5 ns
+port skew                                      0.306 ns      0.269 ns
+register clock slew, typical                   62.1 ps       109.4 ps      150 ps
+idle cell power against full load              5.4%          5.2%          15%
+standard-cell area                             660,647 um2   646,551 um2
+=============================================  ============  ============  ===========
+
+The clock tree took 3.7 mW off the cells, and the hold buffers 0.08 mW; the
+registers, their clock pins, the logic and the repair buffers are within
+0.1 mW of BL1's. The setup target is missed on
+``banks[3].accumulator.write_data[23]``, the accumulate path from the bank's
+read port, by 0.034 ns (run E1 takes this endpoint to +0.486 ns at the flow's
+final report). The skew of 0.521 ns is set by the output buffer's registers,
+reached through a 1.1 mm net along the east edge, and by
+``output_buffer.res_valid`` on a branch that crosses the accumulator column;
+the tree had 0.436 ns at its own stage. The leaf buffers at a quarter of the
+drive raise the clock pins' slew from 62 to 109 ps, inside the limit.
+
+The worst paths of each mode at the sign-off are listed below.
+
+=====  ======  ======  ==========  ==========================================================
+mode   check   corner  slack (ns)  path
+=====  ======  ======  ==========  ==========================================================
+func   setup   slow    +0.416      ``banks[3].accumulator.memory.macro/A_DOUT[6]`` to
+                                   ``banks[3].accumulator.write_data[23]``
+func   hold    slow    +0.238      ``banks[3].accumulator.write_data[6]`` to the macro's
+                                   ``B_DIN[6]``
+func   hold    fast    +0.095      ``table_read.capture_words[247]`` to
+                                   ``lanes[3].correction.weights_p4[31]``
+shift  setup   slow    +7.316      ``reg_port.response_error`` to ``reg_port.reg_rdata[25]``
+shift  hold    slow    +0.265      ``stages[8].token_stage.token_out[35]`` to
+                                   ``banks[2].accumulator.history_data[0]`` (scan input)
+shift  hold    fast    +0.095      as func, fast
+=====  ======  ======  ==========  ==========================================================
+
 E1: delay cells at early capture clocks
 =======================================
 

@@ -56,6 +56,7 @@ G7      scratch   global route      +0.309    0         +0.067     0         n/a
 G8      scratch   global route      +0.316    0         +0.061     0         n/a    not kept     release_1_1.rst
 G9      scratch   global route      +0.401    0         +0.067     0         n/a    not kept     release_1_1.rst
 G10     scratch   global route      +0.287    0         +0.064     0         n/a    not kept     release_1_1.rst
+C2      9c3850a   sign-off          +0.416    0         +0.095     n/a       0      646,551      release_1_1.rst
 E1      scratch   flow report       +0.486    0         +0.095     n/a       0      not kept     release_1_1.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
@@ -68,7 +69,8 @@ checks, X1 with five, and P1 is ``signoff --only power,ir`` on E2's final
 database. RL1 is the release run of release 1.0: ``make signoff`` without
 ``--record`` in a fresh checkout, then ``signoff --release`` on its build.
 BL1 rebuilt release 1.0 in the same way at a later commit with the same
-flow, and failed only the sign-off's record check. K5 to K17 are scratch
+flow, and failed only the sign-off's record check. C2 is the first
+recording run of release 1.1's flow. K5 to K17 are scratch
 runs of the clock-tree stage and G5 to G10 of global route, all on run
 RL1's placed database, which every build repeats, and E1 runs the ECO and
 finishing stages on run C2's routed database.

@@ -101,7 +101,21 @@ with an empty build folder). Power comes from `make power-figures` and
 
 | figure | 1.0 (RL1) | 1.1 target | run C2 | state |
 |---|---|---|---|---|
-C2_TABLE
+| standard-cell power at full load, typical | 52.08 mW | at most 46.87 mW | 48.33 mW (7.2% less) | **missed** (recovery figure) |
+| sign-off power over the full-load span | 102.87 mW | at most 97.6 mW | 99.09 mW (cells 48.5, macros 50.6) | **missed** (recovery figure) |
+| skew of the `clk` registers, slow | 0.667 ns | at most 0.45 ns | 0.521 ns | **missed** (recovery figure) |
+| mean `clk` register latency, slow and fast | 3.454 and 1.425 ns | within 0.1 ns of 1.0's | 3.524 and 1.477 ns | met |
+| `reg_clk` register latency, slow and fast | 0.741 and 0.311 ns | within 0.1 ns of 1.0's | 0.746 and 0.313 ns | met |
+| earliest macro clock pin before the `clk` register mean, slow | 0.508 ns | at most 0.5 ns | 0.418 ns | met |
+| setup slack, func, slow | +0.237 ns | at least +0.45 ns | +0.416 ns | **missed** (recovery figure) |
+| hold slack, slow and fast | +0.151 and +0.084 ns | at least +0.05 ns at each | +0.238 and +0.095 ns | met |
+| idle standard-cell power against full load | 5.4% | at most 15% | 5.2% unarmed and armed | met |
+
+C2 gave SIGNOFF PASS (30 checks passed, `runs/signoff_c2.txt`) and every
+own check passed, the views check 33 of 33 with the abstract, pins and
+clock latencies held to release 1.0's. Its layout is shown below.
+
+![Layout of chert_roi, run C2](runs/layout_c2.png)
 
 The runs and what each change gained are in `runs/release_1_1.rst`. The
 power split of 1.0 put 26.6% of the cell power in the clock tree. Removing
@@ -125,7 +139,18 @@ report of the routed runs asked for an RTL change.
 Open and known weaknesses:
 
 - Release 1.1 is not made (section Release 1.1). Run C2 is its first
-  recording run, RESULT_C2
+  recording run: SIGNOFF PASS with 30 checks passed, every requirement
+  target met, but three recovery figures missed (cell power 48.33 against
+  46.87 mW, sign-off power 99.09 against 97.6 mW, skew 0.521 against
+  0.45 ns, setup +0.416 against +0.45 ns). Its record is
+  `runs/signoff_c2.csv`; `runs/signoff.csv` stays run C1's, the record of
+  release 1.0. The two changes committed after C2 (no lift onto clock-gate
+  outputs, delay cells at early capture clocks in the ECO; run E1 took
+  C2's routed database to +0.486 ns) have had no whole run. The next
+  recording run is at the head of the branch, and release 1.1 is made only
+  from a record-less `make signoff` and `signoff --release` at that commit.
+  The clock pins' slew rose to 109.4 ps at the typical corner with the
+  smaller leaf buffers (limit 150 ps, 1.0: 60.3 ps).
 - Two builds of release 1.0's flow are not bit-identical: the clock-tree
   stage's mirroring visited tied nets in address order. Run BL1, 1.0
   rebuilt at `dbf6552`, therefore failed the sign-off's record check

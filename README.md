@@ -140,7 +140,7 @@ Open and known weaknesses:
 
 - Release 1.1 is not made (section Release 1.1). Run C2 is its first
   recording run: SIGNOFF PASS with 30 checks passed, every requirement
-  target met, but three recovery figures missed (cell power 48.33 against
+  target met, but four recovery figures missed (cell power 48.33 against
   46.87 mW, sign-off power 99.09 against 97.6 mW, skew 0.521 against
   0.45 ns, setup +0.416 against +0.45 ns). Its record is
   `runs/signoff_c2.csv`; `runs/signoff.csv` stays run C1's, the record of

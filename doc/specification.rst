@@ -932,3 +932,17 @@ target, since the flow's final report and the sign-off agreed within 1 ps
 in run RL1. Setup repair keeps its margin of 0.1 ns, so that it buys no
 power. Synthesis is unchanged and stays at 53% starting utilization at the
 fixed outline.
+
+The tree stage balances the ``clk`` registers on placement estimates, and
+routed wires move whole subtrees by up to 0.2 ns against those estimates.
+The ECO on the routed database therefore balances them again, in one round
+on the routed extraction, to within 0.20 ns of their mean (0.40 ns from
+first to last). A subtree or register outside that window moves as a whole:
+an early one gets delay buffers at its head, a late one is clocked from a
+net higher up its branch that has room for one more load, directly within
+150 um or through a buffer of its own within 300 um. A move is made only
+where the moved registers' own paths keep the setup target plus 0.02 ns, and
+a hold slack of 0.05 ns plus half the shift. Branches that clock a macro keep
+the tree stage's clocks, so that every macro stays early. Delay cells at
+early capture clocks (below the setup target) are placed before this
+balance.

@@ -23,7 +23,7 @@ route: grt
 
 # Repairs what detailed routing left at either corner, or passes through
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_2_route.stamp flow/eco_extract.tcl flow/eco.tcl $(wildcard flow/eco_hold_pins.txt) $(TIMING),openroad -version,{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; })
+	$(call stage,5_3_eco,$(BUILD)/5_2_route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_skew.tcl $(wildcard flow/eco_hold_pins.txt) $(TIMING),openroad -version,{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; })
 
 finish: eco
 	$(call stage,6_final,$(BUILD)/5_3_eco.stamp flow/finish.tcl $(TIMING),openroad -version,$(OPENROAD) flow/finish.tcl)

@@ -74,6 +74,27 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   set needed 1
 }
 
+# Clock balance on the routed extraction: the clk registers are held within
+# 2 x skew_half of their mean (flow/eco_skew.tcl)
+source flow/eco_skew.tcl
+set skew_half 0.20
+set skew_step 0.12
+set skew_delay_count 0
+set skew_lift_count  0
+set skew_move_count  0
+set skew_blocked     {}
+set clk_arrivals {}
+foreach cell [all_registers -clock clk -edge_triggered] {
+  if {[string match {*df*} [get_property $cell ref_name]]} {
+    lappend clk_arrivals [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+  }
+}
+set clk_spread [expr {[tcl::mathfunc::max {*}$clk_arrivals] - [tcl::mathfunc::min {*}$clk_arrivals]}]
+puts [format "eco: clk register spread %.3f ns" $clk_spread]
+if {$clk_spread > 2 * $skew_half} {
+  set needed 1
+}
+
 # Cells whose outputs drive no pin
 proc loadless_cells {block} {
   set found {}
@@ -129,9 +150,18 @@ set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+# Pins of each net, so that a net that lost one pin and gained another is
+# routed again too
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set before_nets [dict create]
 foreach net [$block getNets] {
-  dict set before_nets [$net getName] [llength [$net getITerms]]
+  dict set before_nets [$net getName] [net_pins $net]
 }
 
 # ============================================================================
@@ -179,6 +209,15 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     incr skew_count
   }
 }
+
+# Clock balance, in one round: a second round would judge the first one's
+# new nets on placed estimates and its moved pins on their old extraction,
+# which run E2b found up to 0.3 ns off
+skew_balance $block
+foreach entry $skew_blocked {
+  puts "eco: clock balance held back: $entry"
+}
+puts "eco: clock balance: $skew_delay_count delay buffers, $skew_lift_count buffered lifts, $skew_move_count pins moved"
 
 # Repair at both corners. The margins keep the macro pins, whose Liberty
 # limit is 0.6 ns, clear of sign-off's derated bar.
@@ -246,7 +285,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] != [llength [$net getITerms]]} {
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
     dict set touched $name $net
     continue
   }
@@ -307,4 +346,5 @@ set report [open $build/5_3_eco.rpt w]
 puts $report "eco: $before_summary"
 puts $report "eco: [eco_summary after]  (touched nets on placed estimates)"
 puts $report "eco: [llength $changed_cells] cells changed, [dict size $touched] nets routed again, $removed_count cells without loads removed, $eco_count delay cells from flow/eco_hold_pins.txt"
+puts $report "eco: clock balance: $skew_delay_count delay buffers, $skew_lift_count buffered lifts, $skew_move_count pins moved"
 close $report

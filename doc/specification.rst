@@ -940,7 +940,8 @@ on the routed extraction, to within 0.20 ns of their mean (0.40 ns from
 first to last). A subtree or register outside that window moves as a whole:
 an early one gets delay buffers at its head, a late one is clocked from a
 net higher up its branch that has room for one more load, directly within
-150 um or through a buffer of its own within 300 um. A move is made only
+150 um or, for a subtree, through a buffer of its own within 300 um; a net
+takes one new load at most. A move is made only
 where the moved registers' own paths keep the setup target plus 0.02 ns, and
 a hold slack of 0.05 ns plus half the shift. Branches that clock a macro keep
 the tree stage's clocks, so that every macro stays early. Delay cells at

@@ -13,9 +13,10 @@
 #    the head of its net;
 #  - a late one has its head pin hung on a net further up its branch that has
 #    room for one more load: directly where the two lie within 150 um, or
-#    through an sg13g2_buf_8 of its own beside that net's driver within
-#    300 um. No head is hung on a net that a clock gate drives, since a gate
-#    drives weakly and a further load slows its whole tree.
+#    (a subtree only) through an sg13g2_buf_8 of its own beside that net's
+#    driver within 300 um. A net takes one new load at most, and none if a
+#    clock gate drives it, since a gate drives weakly and a further load
+#    slows its whole tree.
 # A move is made only where the moved registers' own paths keep the setup
 # target plus 0.02 ns and a hold slack of 0.05 ns plus half the shift. Every
 # net above a macro's clock pin is left alone, so that the macros keep the
@@ -182,7 +183,7 @@ proc skew_depth {net} {
 
 # Nets further up a pin's branch that can take it: each as
 # {net gain buffered}, the gain being the estimated arrival saved
-proc skew_targets {pin added dbu} {
+proc skew_targets {pin added dbu single} {
   set now [skew_arrival $pin]
   lassign [[$pin getInst] getLocation] pin_x pin_y
   set found {}
@@ -198,15 +199,17 @@ proc skew_targets {pin added dbu} {
     if {$above eq "" || ![skew_is_buffer [$above getInst]]} {
       break
     }
-    set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-    if {$loads >= 8} {
+    # One new load a net: each slows the net's other loads, which run E2c
+    # found up to 0.07 ns late after three lifts onto one long net
+    if {[llength [$net getITerms]] - 1 >= 8 || [dict exists $added $net]} {
       continue
     }
     lassign [[$above getInst] getLocation] x y
     set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set arrival [skew_arrival $above]
-    # Further away, the new buffer's net is too long for the estimate
-    if {$length <= 300} {
+    # Further away, the new buffer's net is too long for the estimate. A
+    # single register gets no buffer of its own.
+    if {$length <= 300 && $single == 0} {
       lappend found [list $net [expr {$now - $arrival - 0.12 - 0.00025 * $length}] 1]
     }
     if {$length <= 150} {
@@ -288,7 +291,7 @@ proc skew_balance {block} {
     } else {
       set pin [expr {$what eq "pin" ? $item : [skew_input [[skew_driver $item] getInst]]}]
       set best ""
-      foreach candidate [skew_targets $pin $added $dbu] {
+      foreach candidate [skew_targets $pin $added $dbu [expr {$what eq "pin"}]] {
         lassign $candidate net gain buffered
         if {$gain < 0.05 || $gain > $allowed} {
           continue

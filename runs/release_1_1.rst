@@ -399,3 +399,113 @@ cells changed by the ECO               204                205
 The ECO now also edits when setup is under the target, so that the step runs
 whenever it is needed. This change and K17's are committed after run C2 and
 have not been taken through a whole run together.
+
+C3: recording run of commit ``44337e7``
+=======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``44337e7`` (the flow of C2 with K17 and E1) with an empty build folder gave
+SIGNOFF FAIL: 29 checks passed and the faults check failed, because the own
+views check that two of its entries plant their faults into already failed
+on the clean copy. That check failed one item: at the fast corner the latest
+``clk`` register arrives at 1.653 ns, over release 1.0's latest (1.547 ns)
+plus the 0.1 ns that the check allows; the mean (1.475 ns) is within it.
+The latest registers at that corner are the output buffer's spare registers
+(read with 5% OCV by ``checks/clock_spread.tcl``'s method at one corner);
+the latest register comes later than in C2 at both corners (views reports:
+slow 3.832 against 3.817 ns, fast 1.653 against 1.624 ns).
+Its record was written but is not committed, and the run decides nothing for
+the release. Its figures, from the sign-off's report and the own checks'
+log:
+
+=============================================  ============  ============  ===========
+figure                                         C2            C3            1.1 target
+=============================================  ============  ============  ===========
+standard-cell power at full load, typical      48.331 mW     48.191 mW     46.87 mW
+sign-off power over the full-load span         99.09 mW      98.95 mW      97.6 mW
+sign-off clock power                           10.32 mW      10.27 mW
+setup slack, func, slow                        +0.4162 ns    +0.4604 ns    +0.45 ns
+hold slack, slow / fast                        +0.238 /      +0.251 /      +0.05 ns
+                                               +0.095 ns     +0.098 ns
+skew of the ``clk`` registers, slow            0.521 ns      0.524 ns      0.45 ns
+mean ``clk`` latency, slow / fast              3.524 /       3.516 /       3.454 /
+                                               1.477 ns      1.475 ns      1.425 ns
+                                                                           +-0.1 ns
+``reg_clk`` latency, slow / fast               0.746 /       0.748 /       0.741 /
+                                               0.313 ns      0.314 ns      0.311 ns
+                                                                           +-0.1 ns
+earliest macro pin before the mean, slow       0.418 ns      0.409 ns      0.5 ns
+port skew                                      0.269 ns      0.275 ns
+register clock slew, typical                   109.4 ps      119.4 ps      150 ps
+idle cell power against full load              5.2%          5.2%          15%
+standard-cell area                             646,551 um2   645,139 um2
+=============================================  ============  ============  ===========
+
+The cell power of C3 is the own full-load figure of the idle-power check
+(``checks/idle_power.sh``), the same window as ``make power-figures``. E1's
+delay cell took the setup path of C2 above the target: the worst func path
+at the slow corner is now ``output_buffer.res_valid`` to
+``input_buffer.pix_ready`` (+0.460 ns). The worst hold paths are
+``banks[3].accumulator.write_data[6]`` to the macro (func, slow, +0.251 ns)
+and ``stages[2].token_stage.token_out[25]`` to
+``banks[3].bank_sum_unit.bank_sum[11]`` (func and shift, fast, +0.098 ns);
+the shift mode's worst setup is ``rst_n`` to ``window.queued_arm[18]``
+(+5.712 ns, the reset's maximum delay).
+
+E2a to E2d: clock balance on the routed extraction
+===================================================
+
+Run C2's skew was 0.436 ns at its tree stage (placement estimates) and
+0.521 ns at the sign-off. ``checks/clock_spread.tcl`` (late rising arrival
+of the ``clk`` registers, slow, both extractions loaded) reads 0.547 ns on
+C2's final database, and shows why: the gated trees move against each other
+by up to 0.23 ns between the tree stage and the routed extraction, for
+example ``control.read_gate``'s registers from the mean to 0.232 ns after
+it, and ``table_read.capture_gate``'s from 0.044 to 0.139 ns before it.
+Global-route estimates follow the routed arrivals only loosely: over the
+leaves, the shift from the tree stage to global route and the shift to the
+routed extraction correlate by 0.62.
+
+``flow/eco_skew.tcl`` therefore balances the ``clk`` registers again in the
+ECO, on the routed extraction (specification, section 18). E2a to E2d are
+scratch runs of the ECO and finishing stages on C2's routed database, each
+with one version of it. The spread is ``checks/clock_spread.tcl``'s on the
+final database, setup and hold the flow's final report.
+
+=====  ==========================================  =========  =========  ===============  =================
+run    version                                     spread     setup,     hold, slow /     clock edits (delay
+                                                   (ns)       slow (ns)  fast (ns)        / lifts / moves)
+=====  ==========================================  =========  =========  ===============  =================
+C2     no balance (commit ``9c3850a``)             0.547      +0.416     +0.238 / +0.095  none
+E2a    two rounds, before the setup delay cells    0.416      +0.355     +0.164 / +0.053  4 / 3 / 5
+E2b    E2a, macro branches left alone, delay       0.674      +0.404     +0.172 / +0.025  10 / 8 / 7
+       cells first
+E2c    E2b in one round, lifts within 300 um,      0.518      +0.478     +0.235 / +0.074  4 / 11 / 6
+       hold 0.05 ns plus half the shift
+       (commit ``268e0ca``)
+E2d    E2c, one new load a net, no buffer for a    0.459      +0.473     +0.236 / +0.073  4 / 5 / 5
+       single register (commit ``b18ba5a``)
+=====  ==========================================  =========  =========  ===============  =================
+
+E2a moved the clock of ``banks[3]``'s macro with a subtree above it: the
+macro's clock went 0.028 ns earlier and the capture register of the setup
+path 0.061 ns earlier, and the fast-corner hold at the macro's address pins
+fell to +0.053 ns. From E2b on, every net above a macro's clock pin is left
+alone. E2b's second round judged the first round's new nets on placed
+estimates and its moved pins on their old extraction: it read the registers
+of ``banks[0].accumulator.result`` 0.22 ns before the mean and gave them two
+delay buffers, and they ended up to 0.48 ns after it. From E2c on, the
+balance runs in one round. In E2c three single registers of the output
+buffer each got a buffer of their own, all three hung on one net; they came
+only 0.03 to 0.04 ns earlier than without, against 0.14 ns predicted, and
+other registers of the output buffer's tree came up to 0.07 ns later. E2d
+hangs one new load at most on a net and gives no single register a buffer;
+its predicted spread after the moves was 0.452 ns and the routed result
+0.459 ns. Its latest registers are the output buffer's ``res_sum`` registers
+on the east edge, which have no net above them with room.
+
+The sign-off's skew figure read 0.026 ns under the own spread in run C2.
+Run C4, the recording run of commit ``268e0ca`` (E2c's version), was stopped
+in detailed routing once E2c had shown its result, and its build was not
+kept. The message of commit ``268e0ca`` calls run E2a "E2"; run E2 of the
+runs table is an earlier one of release 1.0.

@@ -58,6 +58,11 @@ G9      scratch   global route      +0.401    0         +0.067     0         n/a
 G10     scratch   global route      +0.287    0         +0.064     0         n/a    not kept     release_1_1.rst
 C2      9c3850a   sign-off          +0.416    0         +0.095     n/a       0      646,551      release_1_1.rst
 E1      scratch   flow report       +0.486    0         +0.095     n/a       0      not kept     release_1_1.rst
+E2a     scratch   flow report       +0.355    0         +0.053     n/a       0      not kept     release_1_1.rst
+E2b     scratch   flow report       +0.404    0         +0.025     n/a       0      not kept     release_1_1.rst
+E2c     scratch   flow report       +0.478    0         +0.074     n/a       0      not kept     release_1_1.rst
+E2d     scratch   flow report       +0.473    0         +0.073     n/a       0      not kept     release_1_1.rst
+C4      268e0ca   detailed route    n/a       n/a       n/a        n/a       n/a    not kept     release_1_1.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -72,8 +77,9 @@ BL1 rebuilt release 1.0 in the same way at a later commit with the same
 flow, and failed only the sign-off's record check. C2 is the first
 recording run of release 1.1's flow. K5 to K17 are scratch
 runs of the clock-tree stage and G5 to G10 of global route, all on run
-RL1's placed database, which every build repeats, and E1 runs the ECO and
-finishing stages on run C2's routed database.
+RL1's placed database, which every build repeats, and E1 and E2a to E2d
+run the ECO and finishing stages on run C2's routed database. C4 was stopped
+in detailed routing.
 From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure
 before hold repair. At global route (G) they come from the router's

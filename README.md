@@ -126,6 +126,16 @@ tree from 13.85 to 10.12 mW. Resizing the logic for power saved under
 their clock pins and the logic, 33 mW together, are set by the frozen RTL
 and the workload.
 
+The skew that C2 left (0.521 ns) comes from routing: its tree stage read
+0.436 ns on placement estimates, and the routed wires moved whole gated
+trees by up to 0.23 ns against them. The ECO now balances the `clk`
+registers again on the routed extraction (`flow/eco_skew.tcl`,
+specification section 18), leaving every macro's branch alone; scratch
+runs E2a to E2d on C2's routed database give its versions, and
+`checks/clock_spread.tcl` the own spread that it works to. Run C3, the
+recording run of `44337e7` before the balance, met the setup target but
+failed the own views check at the fast corner (section Closed and open).
+
 ## Closed and open
 
 Closed: the specification, interface specification and integration
@@ -138,19 +148,25 @@ report of the routed runs asked for an RTL change.
 
 Open and known weaknesses:
 
-- Release 1.1 is not made (section Release 1.1). Run C2 is its first
-  recording run: SIGNOFF PASS with 30 checks passed, every requirement
-  target met, but four recovery figures missed (cell power 48.33 against
-  46.87 mW, sign-off power 99.09 against 97.6 mW, skew 0.521 against
-  0.45 ns, setup +0.416 against +0.45 ns). Its record is
+- Release 1.1 is not made (section Release 1.1). Run C2 (`9c3850a`) is
+  its only recording run that passed: SIGNOFF PASS with 30 checks passed,
+  every requirement target met, but four recovery figures missed (cell
+  power 48.33 against 46.87 mW, sign-off power 99.09 against 97.6 mW, skew
+  0.521 against 0.45 ns, setup +0.416 against +0.45 ns). Its record is
   `runs/signoff_c2.csv`; `runs/signoff.csv` stays run C1's, the record of
-  release 1.0. The two changes committed after C2 (no lift onto clock-gate
-  outputs, delay cells at early capture clocks in the ECO; run E1 took
-  C2's routed database to +0.486 ns) have had no whole run. The next
-  recording run is at the head of the branch, and release 1.1 is made only
-  from a record-less `make signoff` and `signoff --release` at that commit.
-  The clock pins' slew rose to 109.4 ps at the typical corner with the
-  smaller leaf buffers (limit 150 ps, 1.0: 60.3 ps).
+  release 1.0. Run C3 (`44337e7`, with K17 and E1) met the setup target
+  (+0.460 ns) but FAILED the sign-off: the own views check found the latest
+  `clk` register at the fast corner 1.653 ns, over 1.0's latest plus
+  0.1 ns (1.647 ns), and the faults check therefore failed on the clean
+  copy. Its skew was 0.524 ns. The clock balance in the ECO (commits
+  `268e0ca` and `b18ba5a`) took C2's routed database from an own spread of
+  0.547 to 0.459 ns in scratch run E2d, with setup +0.473 and hold
+  +0.073 ns at the fast corner; its recording run C5 is listed below with
+  what it reached. Release 1.1 is made only from a recording run that
+  passes, then a record-less `make signoff` and `signoff --release` at that
+  commit. The clock pins' slew rose to 109.4 ps (C2) and 119.4 ps (C3) at
+  the typical corner with the smaller leaf buffers (limit 150 ps, 1.0:
+  60.3 ps).
 - Two builds of release 1.0's flow are not bit-identical: the clock-tree
   stage's mirroring visited tied nets in address order. Run BL1, 1.0
   rebuilt at `dbf6552`, therefore failed the sign-off's record check

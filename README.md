@@ -167,6 +167,12 @@ Open and known weaknesses:
   commit. The clock pins' slew rose to 109.4 ps (C2) and 119.4 ps (C3) at
   the typical corner with the smaller leaf buffers (limit 150 ps, 1.0:
   60.3 ps).
+- Run C5, the recording run of `b18ba5a` (the clock balance), was in its
+  sign-off when this README was written. Its flow gave setup +0.525 ns and
+  hold +0.259 and +0.084 ns at its final report, an own spread of the
+  `clk` registers of 0.459 ns (C3: 0.583 ns before the ECO), and clock
+  latencies inside the views check's bounds (latest register 3.790 ns slow
+  and 1.605 ns fast). Its sign-off verdict is not part of this commit.
 - Two builds of release 1.0's flow are not bit-identical: the clock-tree
   stage's mirroring visited tied nets in address order. Run BL1, 1.0
   rebuilt at `dbf6552`, therefore failed the sign-off's record check

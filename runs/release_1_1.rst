@@ -106,29 +106,29 @@ The runs are listed below, each at the end of the clock-tree stage
 (placement estimates, mid of the early and late arrivals, as in
 ``4_cts.rpt``).
 
-=====  ===========================================  ======  ============  ======  ======  =====
-run    change                                       skew    mean slow /   max     delay   slew
-                                                    (ns)    fast (ns)     (ns)    cells   (ns)
-=====  ===========================================  ======  ============  ======  ======  =====
-K4     release 1.0 (run RL1's tree)                 0.538   3.639 / 1.728 4.001   263     0.112
-K5     no band roots, ``-balance_levels``           0.938   3.244 / 1.548 3.996   122     1.092
-K6     K5, late gated trees lifted                  0.504   3.120 / 1.497 3.441   50      0.173
-K7     K6, branches balanced to the median          0.826   3.093 / 1.485 3.733   73      1.106
-K8     K7, outliers 5 rounds at 0.15 ns             0.796   3.096 / 1.486 3.733   92      1.107
-K9     K8, buffers at wide gate outputs             0.429   3.062 / 1.474 3.365   119     0.178
-K10    K9, buffered lift in every round             0.671   3.074 / 1.479 3.606   137     0.178
-K11    K9, common trunk                             0.429   3.628 / 1.714 3.930   119     0.178
-K12    K11, leaf buffers ``sg13g2_buf_4``           0.427   3.653 / 1.723 3.957   131     0.188
-K13    K12, buffered lift in a last round only,     0.436   3.653 / 1.723 3.967   131     0.188
+=====  ===========================================  ======  ==============  ======  ======  =====
+run    change                                       skew    mean slow /     max     delay   slew
+                                                    (ns)    fast (ns)       (ns)    cells   (ns)
+=====  ===========================================  ======  ==============  ======  ======  =====
+K4     release 1.0 (run RL1's tree)                 0.538   3.639 / 1.728   4.001   263     0.112
+K5     no band roots, ``-balance_levels``           0.938   3.244 / 1.548   3.996   122     1.092
+K6     K5, late gated trees lifted                  0.504   3.120 / 1.497   3.441   50      0.173
+K7     K6, branches balanced to the median          0.826   3.093 / 1.485   3.733   73      1.106
+K8     K7, outliers 5 rounds at 0.15 ns             0.796   3.096 / 1.486   3.733   92      1.107
+K9     K8, buffers at wide gate outputs             0.429   3.062 / 1.474   3.365   119     0.178
+K10    K9, buffered lift in every round             0.671   3.074 / 1.479   3.606   137     0.178
+K11    K9, common trunk                             0.429   3.628 / 1.714   3.930   119     0.178
+K12    K11, leaf buffers ``sg13g2_buf_4``           0.427   3.653 / 1.723   3.957   131     0.188
+K13    K12, buffered lift in a last round only,     0.436   3.653 / 1.723   3.967   131     0.188
        mirroring pass (commit ``412102b``)
-K14    K13, single-load builder buffers             4.146   3.633 / 1.705 5.712   n/a     n/a
+K14    K13, single-load builder buffers             4.146   3.633 / 1.705   5.712   n/a     n/a
        ``sg13g2_buf_4``
-K15    K13, outliers at 0.10 ns                     0.841   3.615 / 1.705 4.062   1,219   0.171
-K16    K13, late gated trees lifted again after     0.609   3.643 / 1.719 3.957   n/a     n/a
+K15    K13, outliers at 0.10 ns                     0.841   3.615 / 1.705   4.062   1,219   0.171
+K16    K13, late gated trees lifted again after     0.609   3.643 / 1.719   3.957   n/a     n/a
        the balance
-K17    commit ``9c3850a``, no move or lift onto a   0.447   3.640 / 1.718 3.957   131     0.188
+K17    commit ``9c3850a``, no move or lift onto a   0.447   3.640 / 1.718   3.957   131     0.188
        net that a clock gate drives
-=====  ===========================================  ======  ============  ======  ======  =====
+=====  ===========================================  ======  ==============  ======  ======  =====
 
 K5 shows the builder's levels balanced across the gates: the bulk of the
 registers lies within 0.15 ns, against 0.54 ns in K4, but the stage-9 and
@@ -171,18 +171,18 @@ and the workload's full-load window. On run RL1's own global-route database
 it gives 52.119 mW of cells, against 52.083 mW on RL1's final netlist and
 extraction, so a change can be judged here.
 
-=====  =================================  ========  ==============  =====  =========  =========
-run    tree and change                    setup     hold slow /     hold   cells      clock tree
-                                          (ns)      fast (ns)       bufs   (mW)       (mW)
-=====  =================================  ========  ==============  =====  =========  =========
-RL1    release 1.0                        +0.131    +0.120 / +0.061 n/a    52.119     13.976
-G5     K9, hold repair as in 1.0          +0.504    +0.266 / +0.061 218    not run    not run
-G6     K11, power recovery                +0.271    +0.276 / +0.061 60     50.527     12.469
-G7     K12, power recovery                +0.309    +0.210 / +0.067 98     48.068     10.041
-G8     K11, no power recovery             +0.316    +0.271 / +0.061 63     not run    not run
-G9     K13 (commit ``412102b``)           +0.401    +0.185 / +0.067 120    48.218     10.082
-G10    K17                                +0.287    +0.239 / +0.064 43     not run    not run
-=====  =================================  ========  ==============  =====  =========  =========
+=====  =================================  ========  ================  =====  =========  =========
+run    tree and change                    setup     hold slow /       hold   cells      clock tree
+                                          (ns)      fast (ns)         bufs   (mW)       (mW)
+=====  =================================  ========  ================  =====  =========  =========
+RL1    release 1.0                        +0.131    +0.120 / +0.061   n/a    52.119     13.976
+G5     K9, hold repair as in 1.0          +0.504    +0.266 / +0.061   218    not run    not run
+G6     K11, power recovery                +0.271    +0.276 / +0.061   60     50.527     12.469
+G7     K12, power recovery                +0.309    +0.210 / +0.067   98     48.068     10.041
+G8     K11, no power recovery             +0.316    +0.271 / +0.061   63     not run    not run
+G9     K13 (commit ``412102b``)           +0.401    +0.185 / +0.067   120    48.218     10.082
+G10    K17                                +0.287    +0.239 / +0.064   43     not run    not run
+=====  =================================  ========  ================  =====  =========  =========
 
 The hold buffers are those that global route adds in its two repair rounds.
 From G6 on, hold repair keeps 0.45 ns of setup slack. From G8 on the worst
@@ -262,18 +262,18 @@ differ in run times only. Taken on through ``make grt``, both wrote the same
 themselves differ byte-wise. The second build then went on through ``make
 gds``, and its results equal run C2's, as listed below.
 
-==========================  ==================================  ================================
-file                        md5 (both builds)                   note
-==========================  ==================================  ================================
-``5_2_route.odb``           ``81abbfcf1bb3c8f9bfb2b3e1b1570503``  byte-identical
-``6_final.def``             ``f7bda6ff93218819bdb74da4da394bd8``  byte-identical
-``6_final.v``               ``a69e766930e0516c66ffb5cbeea4679f``  byte-identical
-``6_final_slow.spef``       ``c313c18fcce4c1f18a6f54a83aa68a5b``  without the ``*DATE`` line
-``6_final_fast.spef``       ``69c3a54cfe8e2c53cb2b1b50034c7122``  without the ``*DATE`` line
-``6_final_typ.spef``        ``7e79345dc925d80526df3b991b1464aa``  without the ``*DATE`` line
-``6_final.gds``             n/a                                 ``strmcmp`` finds no difference;
-                                                                1,360 bytes of dates differ
-==========================  ==================================  ================================
+==========================  ====================================  ================================
+file                        md5 (both builds)                     note
+==========================  ====================================  ================================
+``5_2_route.odb``           ``81abbfcf1bb3c8f9bfb2b3e1b1570503``    byte-identical
+``6_final.def``             ``f7bda6ff93218819bdb74da4da394bd8``    byte-identical
+``6_final.v``               ``a69e766930e0516c66ffb5cbeea4679f``    byte-identical
+``6_final_slow.spef``       ``c313c18fcce4c1f18a6f54a83aa68a5b``    without the ``*DATE`` line
+``6_final_fast.spef``       ``69c3a54cfe8e2c53cb2b1b50034c7122``    without the ``*DATE`` line
+``6_final_typ.spef``        ``7e79345dc925d80526df3b991b1464aa``    without the ``*DATE`` line
+``6_final.gds``             n/a                                   ``strmcmp`` finds no difference;
+                                                                  1,360 bytes of dates differ
+==========================  ====================================  ================================
 
 So with four threads a stage the whole flow of commit ``9c3850a`` repeats,
 as the Makefile's comment says.

@@ -58,6 +58,7 @@ G9      scratch   global route      +0.401    0         +0.067     0         n/a
 G10     scratch   global route      +0.287    0         +0.064     0         n/a    not kept     release_1_1.rst
 C2      9c3850a   sign-off          +0.416    0         +0.095     n/a       0      646,551      release_1_1.rst
 E1      scratch   flow report       +0.486    0         +0.095     n/a       0      not kept     release_1_1.rst
+C3      44337e7   sign-off          +0.460    0         +0.098     n/a       0      645,139      release_1_1.rst
 E2a     scratch   flow report       +0.355    0         +0.053     n/a       0      not kept     release_1_1.rst
 E2b     scratch   flow report       +0.404    0         +0.025     n/a       0      not kept     release_1_1.rst
 E2c     scratch   flow report       +0.478    0         +0.074     n/a       0      not kept     release_1_1.rst

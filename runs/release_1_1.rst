@@ -509,3 +509,63 @@ Run C4, the recording run of commit ``268e0ca`` (E2c's version), was stopped
 in detailed routing once E2c had shown its result, and its build was not
 kept. The message of commit ``268e0ca`` calls run E2a "E2"; run E2 of the
 runs table is an earlier one of release 1.0.
+
+C5: recording run of commit ``b18ba5a``
+=======================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+``b18ba5a`` (C3's flow with the clock balance of E2d in the ECO) with an
+empty build folder gave SIGNOFF PASS, 30 checks passed
+(``runs/signoff_c5.txt``, record ``runs/signoff_c5.csv``), and every own
+check passed, the views check 33 of 33. The ECO made one delay buffer, four
+buffered lifts and four direct moves; the own spread of the ``clk``
+registers went from 0.583 ns at the ECO's input to 0.459 ns on the final
+database. Power is the own full-load figure of the idle-power check, the
+rest the sign-off's, latencies the views reports (no derate). C5 meets the
+skew (0.437 ns) and setup (+0.525 ns) targets of release 1.1 and every
+requirement target; both power figures stay missed, each after three
+attempts (section Global route and power). Its record is committed as
+``runs/signoff.csv`` and ``runs/signoff_c5.csv``, its layout as
+``runs/layout_c5.png``.
+
+=============================================  ============  ============  ============  ===========
+figure                                         C2            C3            C5            1.1 target
+=============================================  ============  ============  ============  ===========
+standard-cell power at full load, typical      48.331 mW     48.191 mW     48.222 mW     46.87 mW
+sign-off power over the full-load span         99.09 mW      98.95 mW      98.98 mW      97.6 mW
+sign-off clock power                           10.32 mW      10.27 mW      10.31 mW
+setup slack, func, slow                        +0.4162 ns    +0.4604 ns    +0.5248 ns    +0.45 ns
+hold slack, slow / fast                        +0.238 /      +0.251 /      +0.259 /      +0.05 ns
+                                               +0.095 ns     +0.098 ns     +0.084 ns
+skew of the ``clk`` registers, slow            0.521 ns      0.524 ns      0.437 ns      0.45 ns
+mean ``clk`` latency, slow / fast              3.524 /       3.516 /       3.513 /       3.454 /
+                                               1.477 ns      1.475 ns      1.474 ns      1.425 ns
+                                                                                         +-0.1 ns
+``reg_clk`` latency, slow / fast               0.746 /       0.748 /       0.748 /       0.741 /
+                                               0.313 ns      0.314 ns      0.314 ns      0.311 ns
+                                                                                         +-0.1 ns
+earliest macro pin before the mean, slow       0.418 ns      0.409 ns      0.406 ns      0.5 ns
+port skew                                      0.269 ns      0.275 ns      0.277 ns
+register clock slew, typical                   109.4 ps      119.4 ps      119.3 ps      150 ps
+idle cell power against full load              5.2%          5.2%          5.2%          15%
+standard-cell area                             646,551 um2   645,139 um2   645,377 um2
+=============================================  ============  ============  ============  ===========
+
+The worst paths of each mode at the sign-off are listed below.
+
+=====  ======  ======  ==========  ==========================================================
+mode   check   corner  slack (ns)  path
+=====  ======  ======  ==========  ==========================================================
+func   setup   slow    +0.525      ``banks[3].accumulator.memory.macro`` to
+                                   ``banks[3].accumulator.write_data[27]``
+func   hold    slow    +0.259      ``banks[3].accumulator.write_data[6]`` to
+                                   ``banks[3].accumulator.memory.macro``
+func   hold    fast    +0.084      ``stages[8].token_stage.token_out[24]`` to
+                                   ``banks[3].accumulator.memory.macro``
+shift  setup   slow    +5.713      ``rst_n`` to
+                                   ``window.queued_arm[18]``
+shift  hold    slow    +0.270      ``stages[2].token_stage.token_out[25]`` to
+                                   ``banks[3].bank_sum_unit.bank_sum[11]``
+shift  hold    fast    +0.098      ``stages[2].token_stage.token_out[25]`` to
+                                   ``banks[3].bank_sum_unit.bank_sum[11]``
+=====  ======  ======  ==========  ==========================================================

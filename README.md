@@ -22,14 +22,17 @@ Release 1.0 stays buildable from its commit (`git checkout b00139f`, then
 `make signoff`). The branch has moved on to release 1.1, a power and
 clock-tree recovery that must be a drop-in replacement for 1.0
 (specification, section 18). Release 1.1 is **not made**: its flow is
-committed, and its first recording run, C2 at commit `9c3850a`, is listed
-below with what it reached.
+committed, and its recording run C5 at commit `b18ba5a` passed the
+sign-off with the setup and skew targets met and both power targets
+missed; the release run at the commit that holds C5's record is still to
+be made (section Release 1.1).
 
 The flow runs from RTL to GDS and the hand-off views: synthesis, floorplan
 on the outline frozen at RTL freeze, scan, power grid, placement, a clock
 tree whose levels the builder balances across the clock gates, with a
 common trunk that keeps 1.0's insertion delay, global and detailed
-routing, a data-path ECO on extracted slow and fast parasitics, fill,
+routing, a data-path ECO on extracted slow and fast parasitics that also
+balances the `clk` registers on them, fill,
 extraction, the GDS stream (the SRAM libraries merged first) and `make
 views`.
 
@@ -94,28 +97,33 @@ Release 1.1 must take at least 10% off the standard-cell power at full
 load and give back the setup margin and clock skew that 1.0's band-built
 tree cost, with the outline, pins, insertion delay and every requirement
 unchanged (specification, section 18). Its targets are listed below with
-release 1.0's figures and those of run C2, the first whole run of 1.1's
-flow (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `9c3850a`
-with an empty build folder). Power comes from `make power-figures` and
-`make power-split` on C2's build, timing from its sign-off.
+release 1.0's figures and those of runs C2 and C5, recording runs of 1.1's
+flow (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
+build folder: C2 at `9c3850a`, C5 at `b18ba5a`, whose record is now
+`runs/signoff.csv`). Cell power comes from `make power-figures` (C2) and
+the same full-load window of the idle-power check (C5), timing and skew
+from the sign-off, latencies from the views reports.
 
-| figure | 1.0 (RL1) | 1.1 target | run C2 | state |
-|---|---|---|---|---|
-| standard-cell power at full load, typical | 52.08 mW | at most 46.87 mW | 48.33 mW (7.2% less) | **missed** (recovery figure) |
-| sign-off power over the full-load span | 102.87 mW | at most 97.6 mW | 99.09 mW (cells 48.5, macros 50.6) | **missed** (recovery figure) |
-| skew of the `clk` registers, slow | 0.667 ns | at most 0.45 ns | 0.521 ns | **missed** (recovery figure) |
-| mean `clk` register latency, slow and fast | 3.454 and 1.425 ns | within 0.1 ns of 1.0's | 3.524 and 1.477 ns | met |
-| `reg_clk` register latency, slow and fast | 0.741 and 0.311 ns | within 0.1 ns of 1.0's | 0.746 and 0.313 ns | met |
-| earliest macro clock pin before the `clk` register mean, slow | 0.508 ns | at most 0.5 ns | 0.418 ns | met |
-| setup slack, func, slow | +0.237 ns | at least +0.45 ns | +0.416 ns | **missed** (recovery figure) |
-| hold slack, slow and fast | +0.151 and +0.084 ns | at least +0.05 ns at each | +0.238 and +0.095 ns | met |
-| idle standard-cell power against full load | 5.4% | at most 15% | 5.2% unarmed and armed | met |
+| figure | 1.0 (RL1) | 1.1 target | run C2 | run C5 | state (C5) |
+|---|---|---|---|---|---|
+| standard-cell power at full load, typical | 52.08 mW | at most 46.87 mW | 48.33 mW | 48.22 mW (7.4% less) | **missed** (recovery figure) |
+| sign-off power over the full-load span | 102.87 mW | at most 97.6 mW | 99.09 mW | 98.98 mW | **missed** (recovery figure) |
+| skew of the `clk` registers, slow | 0.667 ns | at most 0.45 ns | 0.521 ns | 0.437 ns | met |
+| mean `clk` register latency, slow and fast | 3.454 and 1.425 ns | within 0.1 ns of 1.0's | 3.524 and 1.477 ns | 3.513 and 1.474 ns | met |
+| `reg_clk` register latency, slow and fast | 0.741 and 0.311 ns | within 0.1 ns of 1.0's | 0.746 and 0.313 ns | 0.748 and 0.314 ns | met |
+| earliest macro clock pin before the `clk` register mean, slow | 0.508 ns | at most 0.5 ns | 0.418 ns | 0.406 ns | met |
+| setup slack, func, slow | +0.237 ns | at least +0.45 ns | +0.416 ns | +0.525 ns | met |
+| hold slack, slow and fast | +0.151 and +0.084 ns | at least +0.05 ns at each | +0.238 and +0.095 ns | +0.259 and +0.084 ns | met |
+| idle standard-cell power against full load | 5.4% | at most 15% | 5.2% unarmed and armed | 5.2% | met |
 
-C2 gave SIGNOFF PASS (30 checks passed, `runs/signoff_c2.txt`) and every
-own check passed, the views check 33 of 33 with the abstract, pins and
-clock latencies held to release 1.0's. Its layout is shown below.
+C2 and C5 gave SIGNOFF PASS (30 checks passed, `runs/signoff_c2.txt` and
+`runs/signoff_c5.txt`) and every own check passed, the views check 33 of
+33 with the abstract, pins and clock latencies held to release 1.0's. C5
+meets every target but the two power figures, which three attempts have
+missed (see below). The layout of C5 is shown below; C2's is
+`runs/layout_c2.png`.
 
-![Layout of chert_roi, run C2](runs/layout_c2.png)
+![Layout of chert_roi, run C5](runs/layout_c5.png)
 
 The runs and what each change gained are in `runs/release_1_1.rst`. The
 power split of 1.0 put 26.6% of the cell power in the clock tree. Removing
@@ -148,31 +156,24 @@ report of the routed runs asked for an RTL change.
 
 Open and known weaknesses:
 
-- Release 1.1 is not made (section Release 1.1). Run C2 (`9c3850a`) is
-  its only recording run that passed: SIGNOFF PASS with 30 checks passed,
-  every requirement target met, but four recovery figures missed (cell
-  power 48.33 against 46.87 mW, sign-off power 99.09 against 97.6 mW, skew
-  0.521 against 0.45 ns, setup +0.416 against +0.45 ns). Its record is
-  `runs/signoff_c2.csv`; `runs/signoff.csv` stays run C1's, the record of
-  release 1.0. Run C3 (`44337e7`, with K17 and E1) met the setup target
-  (+0.460 ns) but FAILED the sign-off: the own views check found the latest
-  `clk` register at the fast corner 1.653 ns, over 1.0's latest plus
-  0.1 ns (1.647 ns), and the faults check therefore failed on the clean
-  copy. Its skew was 0.524 ns. The clock balance in the ECO (commits
-  `268e0ca` and `b18ba5a`) took C2's routed database from an own spread of
-  0.547 to 0.459 ns in scratch run E2d, with setup +0.473 and hold
-  +0.073 ns at the fast corner; its recording run C5 is listed below with
-  what it reached. Release 1.1 is made only from a recording run that
-  passes, then a record-less `make signoff` and `signoff --release` at that
-  commit. The clock pins' slew rose to 109.4 ps (C2) and 119.4 ps (C3) at
-  the typical corner with the smaller leaf buffers (limit 150 ps, 1.0:
-  60.3 ps).
-- Run C5, the recording run of `b18ba5a` (the clock balance), was in its
-  sign-off when this README was written. Its flow gave setup +0.525 ns and
-  hold +0.259 and +0.084 ns at its final report, an own spread of the
-  `clk` registers of 0.459 ns (C3: 0.583 ns before the ECO), and clock
-  latencies inside the views check's bounds (latest register 3.790 ns slow
-  and 1.605 ns fast). Its sign-off verdict is not part of this commit.
+- Release 1.1 is not made yet (section Release 1.1). Its candidate is run
+  C5 (`b18ba5a`, record `runs/signoff.csv`, also `runs/signoff_c5.csv`):
+  SIGNOFF PASS, every requirement target met, skew 0.437 ns and setup
+  +0.525 ns within their 1.1 targets, but cell power 48.22 mW (target
+  46.87) and sign-off power 98.98 mW (target 97.6) missed after three
+  attempts; the registers, their clock pins and the logic are set by the
+  frozen RTL and the workload. The release still needs a record-less `make
+  signoff` in a fresh clone of the commit that holds C5's record, and
+  `signoff run signoff/chert_roi.toml --release` on its build. Release
+  1.0's record stays in its own commit, `b00139f`.
+- Run C3 (`44337e7`, before the clock balance) FAILED the sign-off: the
+  own views check found the latest `clk` register at the fast corner
+  1.653 ns, over 1.0's latest plus 0.1 ns (1.647 ns), and the faults
+  check therefore failed on the clean copy. C5's latest is 1.605 ns.
+- The clock pins' slew rose to 109.4 ps (C2) and 119.3 ps (C5) at the
+  typical corner with the smaller leaf buffers (limit 150 ps, 1.0:
+  60.3 ps). The output buffer's `res_sum` registers on the east edge stay
+  the latest `clk` registers: no net above them has room for a lift.
 - Two builds of release 1.0's flow are not bit-identical: the clock-tree
   stage's mirroring visited tied nets in address order. Run BL1, 1.0
   rebuilt at `dbf6552`, therefore failed the sign-off's record check

@@ -15,7 +15,7 @@ SIGNOFF  := signoff run signoff/chert_roi.toml
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
 
-.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 picture-place signoff ci-signoff ci-early clean
+.PHONY: synth floorplan scan pdn gplace stitch place ci-flow early bench bench-lanes2 picture-place release-sums signoff ci-signoff ci-early clean
 
 # ============================================================================
 # Stages
@@ -99,6 +99,11 @@ picture-place: place
 	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/3_3_dplace.def $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  runs/placement.png $(PICTURE_LEFS)
+
+# Checksums of the final DEF, netlist, GDS and SPEF files for a release
+# record, as written and without their dates (flow/release_sums.py)
+release-sums: gds
+	python3 flow/release_sums.py $(BUILD) | tee $(BUILD)/release_sums.txt
 
 # Full rebuild to GDS and the hand-off views, then the whole sign-off and the
 # project's own checks.

@@ -569,3 +569,27 @@ shift  hold    slow    +0.270      ``stages[2].token_stage.token_out[25]`` to
 shift  hold    fast    +0.098      ``stages[2].token_stage.token_out[25]`` to
                                    ``banks[3].bank_sum_unit.bank_sum[11]``
 =====  ======  ======  ==========  ==========================================================
+
+C5's standard-cell power is split by group in ``runs/power_split_c5.txt``
+(``make power-split`` on C5's build, final netlist and typical extraction,
+the full-load window), beside RL1's in ``runs/power_split_rl1.txt``. The
+groups that changed are listed below; every other group is within 0.03 mW of
+RL1's.
+
+================================  ================  ================
+group                             RL1               C5
+================================  ================  ================
+clock tree buffers and wires      1,489, 13.835 mW  1,220, 10.122 mW
+clock gates                       63, 0.260 mW      63, 0.252 mW
+hold buffers                      1,059, 0.771 mW   868, 0.618 mW
+standard cells in all             52.083 mW         48.222 mW
+``clk`` tree wire                 153.8 mm          164.0 mm
+``clk`` tree cells and gates      1,522             1,253
+================================  ================  ================
+
+The tree saves 3.7 mW with 269 fewer cells and leaf buffers of a quarter
+of the drive, although its wire is 10 mm longer; the hold buffers save
+0.15 mW. The registers (9.473 against 9.459 mW), their clock pins
+(9.319 mW in both), the logic (14.206 against 14.193 mW) and the repair
+buffers (4.232 against 4.246 mW) are those of the frozen RTL and the
+workload, which is why both power targets stay missed.

@@ -19,7 +19,7 @@ FINAL_SPEF := $(BUILD)/6_final_typ.spef
 
 .PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
         check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power \
-        power-figures power-split power-grt check-views
+        power-figures power-split power-grt check-views liberty-compare
 
 checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power \
         check-views
@@ -77,6 +77,17 @@ check-no-topmetal2: gds
 # 1.0's reports in checks/reference, so that the block stays a drop-in.
 check-views: views
 	$(PYTHON_EXE) checks/views_check.py $(BUILD)
+
+# The Liberty models' port arcs against release 1.0's (run RL1's models in
+# checks/reference): the same pins and arcs, and the change of each arc kind
+# by port group, into $(BUILD)/liberty_compare_<corner>.txt
+liberty-compare: views
+	for corner in slow fast; do \
+	  python3 flow/liberty_compare.py checks/reference/chert_roi_rl1_$$corner.lib \
+	    $(BUILD)/chert_roi_$$corner.lib > $(BUILD)/liberty_compare_$$corner.txt \
+	    || { cat $(BUILD)/liberty_compare_$$corner.txt; exit 1; }; \
+	  tail -1 $(BUILD)/liberty_compare_$$corner.txt; \
+	done
 
 # ============================================================================
 # Power

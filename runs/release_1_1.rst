@@ -312,7 +312,44 @@ supply straps. It compares the mean register latency of ``clk`` and
 register to 1.0's range widened by 0.1 ns. On RL1's build it passes 33 of 33
 items. ``views_lef_pin_moved`` moves ``pix_valid`` 3 um and fails the pins
 item. A latency report 0.2 ns late failed the latency item when run by hand.
-The Liberty port arcs are not compared with 1.0's.
+
+The Liberty port arcs are compared apart from that check, by ``make
+liberty-compare`` (``flow/liberty_compare.py``, against run RL1's models
+copied to ``checks/reference``). It fails when a pin, a direction or an
+arc is missing or added, or a model cannot be read in full (a model with one
+of ``pix_valid``'s hold arcs removed, and one with a value that is not a
+number, each failed it when run by hand), and lists for each port group and
+arc kind the largest change of a table value. It judges no size of change,
+because the specification holds the chip to the port budgets of the
+integration notes (section 8), which the sign-off times, and not to the
+models' values. On C5's models it found the same 312 pins and 446 arcs as
+in RL1's, with the largest changes listed below (ns, the constraint or
+delay of 1.1 minus 1.0's, over every table entry).
+
+=======================================  ==========  ==========
+arc                                      slow        fast
+=======================================  ==========  ==========
+``clk`` to ``res_sum``, delay            +0.516      +0.258
+``clk`` to ``res_group``, ``res_slot``   +0.295      +0.162
+``clk`` to ``scan_out[0..6]``, delay     +0.260      +0.149
+``pix_data`` hold / setup                +0.632 /    +0.288 /
+                                         -0.652      -0.295
+``res_ready`` setup                      -0.499      -0.228
+``reg_wdata`` hold / setup               -0.526 /    -0.229 /
+                                         +0.522      +0.228
+``scan_in[0..6]`` hold / setup           -0.796 /    +0.321 /
+                                         +0.771      -0.332
+``clk`` clock tree path, min / max       +0.332 /    +0.131 /
+                                         +0.037      +0.060
+=======================================  ==========  ==========
+
+The arcs move with the registers behind each port: the output buffer's
+registers come later in 1.1's tree, and the input paths of ``pix_data``
+carry fewer hold buffers. At the slow corner ``pix_data`` now needs
+2.39 ns of hold after the clock pin's edge (1.0: 1.79 ns), against the
+register mean of 3.513 ns at which the port budgets let the chip's data
+change at the earliest; at the fast corner 1.04 ns against 1.474 ns (1.0:
+0.75 against 1.425). A chip-level timing run must read 1.1's models.
 
 C2: first recording run of release 1.1
 ======================================

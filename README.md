@@ -197,7 +197,12 @@ Open and known weaknesses:
   leaf). The output buffer's registers stand along the east edge and are
   reached through a 1.1 mm net in the strip east of the column.
 - The views check compares the abstract and the clock latencies with
-  release 1.0, but not the Liberty port arcs.
+  release 1.0. `make liberty-compare` finds the same pins and arcs in the
+  Liberty models as in 1.0's and lists how far each arc kind moved (on
+  C5's models up to 0.80 ns at the slow corner, `scan_in` hold; `res_sum`
+  clock to output +0.52 ns), but judges no size of change: the chip is
+  held to the port budgets, which the sign-off times (`runs/release_1_1.rst`,
+  section Drop-in check).
 - The drc check of `signoff` does not judge metal density ("density was not
   checked"), and no metal fill is drawn (fill cells only); the SRAM macros
   are black boxes to drc and lvs.

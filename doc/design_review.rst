@@ -105,8 +105,10 @@ id    failing case                                        fix                   
 ====  ==================================================  ==============================================  ===========================
 V1    A shorter tree moves every port budget earlier      The insertion delay of each clock stays within  views check (latency items
       against the ``clk`` pin, so a chip balanced for     0.1 ns of 1.0's at both corners, and depth      against run RL1's reports);
-      1.0 launches pixels late and captures ``res_*``     saved returns as a common trunk at the port.    Liberty port arcs are not
-      late.                                                                                               compared
+      1.0 launches pixels late and captures ``res_*``     saved returns as a common trunk at the port.    Liberty port arcs listed
+      late.                                                                                               against RL1's models by
+                                                                                                          ``make liberty-compare``,
+                                                                                                          not judged
 V2    A twelve-register leaf fails the sign-off's         The tree keeps at most eight loads a net, and   sign-off electrical and
       fanout limit of eight on clock nets, although its   fewer levels come from removing the stages      clocks checks
       slew would allow it.                                that 1.0 added.

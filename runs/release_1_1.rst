@@ -322,8 +322,9 @@ number, each failed it when run by hand), and lists for each port group and
 arc kind the largest change of a table value. It judges no size of change,
 because the specification holds the chip to the port budgets of the
 integration notes (section 8), which the sign-off times, and not to the
-models' values. On C5's models it found the same 312 pins and 446 arcs as
-in RL1's, with the largest changes listed below (ns, the constraint or
+models' values. On C5's models, and on RL2's, which are the same files
+(``runs/liberty_compare_rl2.txt``), it found the same 312 pins and 446
+arcs as in RL1's, with the largest changes listed below (ns, the constraint or
 delay of 1.1 minus 1.0's, over every table entry).
 
 =======================================  ==========  ==========
@@ -630,3 +631,78 @@ of the drive, although its wire is 10 mm longer; the hold buffers save
 (9.319 mW in both), the logic (14.206 against 14.193 mW) and the repair
 buffers (4.232 against 4.246 mW) are those of the frozen RTL and the
 workload, which is why both power targets stay missed.
+
+RL2: the release run of release 1.1
+===================================
+
+``make signoff`` without ``--record`` in a fresh clone of ``3bd5257`` (the
+flow of C5 at ``b18ba5a``; the commits between change run records and
+documents only, among them ``runs/signoff.csv``, which is C5's record) with
+an empty build folder and no stage copied, then ``signoff run
+signoff/chert_roi.toml --release`` on the same build. Without ``--record``,
+the sign-off's record check compares the run's main figures with C5's.
+Synthesis to the views took 2 h 05 min (clock tree 6 min, global route 14,
+detailed route 42, ECO 51), the sign-off 61 min (drc 47 min), the own checks
+10 min, the release run 24 min. The excerpt of both logs is in
+``runs/signoff_rl2.txt``.
+
+RL2 repeats C5 stage by stage: the synthesised netlist, ``3_3_dplace.odb``,
+``4_cts.odb`` and ``5_2_route.odb`` have C5's md5, and the final products,
+listed below by ``flow/release_sums.py``, are the same but for the dates
+that the GDS and SPEF writers put in. Every view (abstract, Liberty models,
+SDC files, latency reports, power netlist) and the layout picture are
+byte-identical to C5's, so every figure of C5 above is RL2's. ``make
+power-figures`` on RL2's build gave 48.222 mW of cells at full load
+(macros 50.449 mW) and 2.505 mW idle, unarmed and armed (5.2%), as on C5's.
+
+=====================  ====================================  ====================================
+file                   md5 as written                        md5 without dates (RL2 and C5)
+=====================  ====================================  ====================================
+``6_final.def``        ``2262fac25fcbd9e5367124e19b0d4ae6``  ``2262fac25fcbd9e5367124e19b0d4ae6``
+``6_final.v``          ``e455643f06bd65649a275ffaa385f92c``  ``e455643f06bd65649a275ffaa385f92c``
+``6_final.gds``        ``9e3c102f50c2024105db09765100c433``  ``fbfcfabaf02eecd8246bbab3f5d498fd``
+``6_final_slow.spef``  ``6be1799850bb906fe8f91f73eb13ff0e``  ``87b4793ce8c2d994936671a8903ae075``
+``6_final_fast.spef``  ``01284cf8cc246a7f0d8a7edebea566a3``  ``1d0dabadc25b09ad8ac5c75cc6f8cc7b``
+``6_final_typ.spef``   ``3249d0215c9d0ce7f485ef5b71f85a34``  ``3459d1f497e6c1d39b891b572799d984``
+=====================  ====================================  ====================================
+
+The verdicts::
+
+    make signoff:                  SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+    make -k checks:                every own check PASS, check-views: 33 passed, 0 failed
+    signoff run ... --release:     SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check passed all 27 of its items: each main figure lies within
+2% of C5's (for slacks, 2% of the period); of the sign-off's 118 figures
+only the RTL simulation's run time differs from C5's. The release run ran
+590 rules of the kit's DRC deck, the sign-off leaving the kit's extra rules
+out of a release of over 10,000 cells; the run of ``make signoff`` ran 862
+rules on the same GDS and found no violation.
+RL2's figures are therefore C5's (section C5 above), and its worst paths of
+each mode are C5's, listed below.
+
+=====  ======  ======  ==========  ==========================================================
+mode   check   corner  slack (ns)  path
+=====  ======  ======  ==========  ==========================================================
+func   setup   slow    +0.525      ``banks[3].accumulator.memory.macro`` to
+                                   ``banks[3].accumulator.write_data[27]``
+func   hold    slow    +0.259      ``banks[3].accumulator.write_data[6]`` to
+                                   ``banks[3].accumulator.memory.macro``
+func   hold    fast    +0.084      ``stages[8].token_stage.token_out[24]`` to
+                                   ``banks[3].accumulator.memory.macro``
+shift  setup   slow    +5.713      ``rst_n`` to
+                                   ``window.queued_arm[18]``
+shift  hold    slow    +0.270      ``stages[2].token_stage.token_out[25]`` to
+                                   ``banks[3].bank_sum_unit.bank_sum[11]``
+shift  hold    fast    +0.098      ``stages[2].token_stage.token_out[25]`` to
+                                   ``banks[3].bank_sum_unit.bank_sum[11]``
+=====  ======  ======  ==========  ==========================================================
+
+Release 1.1 is commit ``3bd5257`` with run RL2. It meets every requirement
+target and the skew, setup, hold, latency, macro-clock and idle-power
+targets of section 18 of the specification; the standard-cell power at
+full load (48.22 mW against at most 46.87 mW, 7.4% under 1.0's) and the
+sign-off's power (98.98 mW against at most 97.6 mW) stay missed after three
+attempts, with the cause given in section Global route and power and in
+C5's power split above. Its layout picture is ``runs/layout.png``, release
+1.0's ``runs/layout_rl1.png``.

@@ -65,6 +65,7 @@ E2c     scratch   flow report       +0.478    0         +0.074     n/a       0  
 E2d     scratch   flow report       +0.473    0         +0.073     n/a       0      not kept     release_1_1.rst
 C4      268e0ca   detailed route    n/a       n/a       n/a        n/a       n/a    not kept     release_1_1.rst
 C5      b18ba5a   sign-off          +0.525    0         +0.084     n/a       0      645,377      release_1_1.rst
+RL2     3bd5257   sign-off          +0.525    0         +0.084     n/a       0      645,377      release_1_1.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -82,7 +83,9 @@ runs of the clock-tree stage and G5 to G10 of global route, all on run
 RL1's placed database, which every build repeats, and E1 and E2a to E2d
 run the ECO and finishing stages on run C2's routed database. C4 was stopped
 in detailed routing. C3 and C5 are recording runs like C2; C3 failed the own
-views check, and C5's record is ``runs/signoff.csv``.
+views check, and C5's record is ``runs/signoff.csv``. RL2 is the release
+run of release 1.1, made like RL1 at the commit that holds C5's record; it
+repeats C5's products.
 From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure
 before hold repair. At global route (G) they come from the router's

@@ -9,23 +9,27 @@ with four correction lanes and eight SRAM macros. The specification, the
 interface specification, the integration notes and the design review are in
 `doc/`, the run records in `runs/`.
 
-Release 1.0 is commit `b00139f`, **signed off** by run RL1: one `make
-signoff`, without `--record`, in a fresh checkout of `b00139f` with an
-empty build folder gave **SIGNOFF PASS** (31 checks passed, none open, the
-record check against run C1's `runs/signoff.csv` among them) and every own
-check passed, the views' check included; `signoff run
+Release 1.1 is commit `3bd5257`, **signed off** by run RL2: one `make
+signoff`, without `--record`, in a fresh clone of `3bd5257` with an empty
+build folder gave **SIGNOFF PASS** (31 checks passed, none open, the record
+check against run C5's `runs/signoff.csv` among them) and every own check
+passed, the views check included (33 of 33); `signoff run
 signoff/chert_roi.toml --release` then gave **SIGNOFF PASS** on the same
-build with nothing open (`runs/signoff_rl1.txt`). Run C1, `make signoff
-SIGNOFF_FLAGS=--record` at `c98ff88` (the same flow but for the views
-stage that writes the clock latencies), wrote that record.
-Release 1.0 stays buildable from its commit (`git checkout b00139f`, then
-`make signoff`). The branch has moved on to release 1.1, a power and
-clock-tree recovery that must be a drop-in replacement for 1.0
-(specification, section 18). Release 1.1 is **not made**: its flow is
-committed, and its recording run C5 at commit `b18ba5a` passed the
-sign-off with the setup and skew targets met and both power targets
-missed; the release run at the commit that holds C5's record is still to
-be made (section Release 1.1).
+build with nothing open (`runs/signoff_rl2.txt`). Run C5, `make signoff
+SIGNOFF_FLAGS=--record` at `b18ba5a` (the same flow; the commits between
+change run records and documents only), wrote that record. Release 1.1 is
+a power and clock-tree recovery of release 1.0 and a drop-in replacement
+for it (specification, section 18): the RTL, outline, pins and port
+budgets are 1.0's and the clock insertion delays within 0.1 ns of 1.0's.
+Of its recovery targets the clock skew and the setup margin are met; both
+power targets are missed after three attempts (section Release 1.1).
+
+Release 1.0 is commit `b00139f`, signed off by run RL1 in the same way
+(31 checks passed, `runs/signoff_rl1.txt`, record of run C1 at
+`c98ff88`). Each release stays buildable from its commit (`git checkout`
+the commit, then `make signoff`). The commits after `3bd5257` add run
+records, documents and report scripts (`make release-sums`, `make
+liberty-compare`) and change no stage of the flow.
 
 The flow runs from RTL to GDS and the hand-off views: synthesis, floorplan
 on the outline frozen at RTL freeze, scan, power grid, placement, a clock
@@ -36,60 +40,60 @@ balances the `clk` registers on them, fill,
 extraction, the GDS stream (the SRAM libraries merged first) and `make
 views`.
 
-![Layout of chert_roi, run RL1](runs/layout.png)
+![Layout of chert_roi, release 1.1, run RL2](runs/layout.png)
+
+Release 1.0's layout (run RL1) is `runs/layout_rl1.png`.
 
 ## Targets against measured results
 
-The figures come from run RL1 (commit `b00139f`). Timing, power, drop,
-area, size and the deck results are `signoff`'s own
-(`runs/signoff_rl1.txt`); the gating, scan, four-state, floorplan,
+The figures of release 1.1 come from run RL2 (commit `3bd5257`), those of
+release 1.0 from run RL1 (commit `b00139f`). Timing, power, drop, area,
+size and the deck results are `signoff`'s own (`runs/signoff_rl2.txt`,
+`runs/signoff_rl1.txt`); the gating, scan, four-state, floorplan,
 TopMetal2, idle-power and view figures come from the own checks that `make
-signoff` ran on the same products, and the power split from `make
-power-figures` on RL1's build. Slacks are the worst over both modes; setup
-is worst at the slow corner (1.08 V, 125 C), hold at the fast one (1.32 V,
--40 C for the cells, -55 C for the SRAMs). The commits after release 1.0
-change the flow towards release 1.1, whose figures are given in their own
-section below. The run records are `runs/closure.rst`,
-`runs/release_1_1.rst` and `runs/runs.rst`.
+signoff` ran on the same products, and the idle and full-load cell power
+from `make power-figures` on each run's build. Slacks are the worst over
+both modes; setup is worst at the slow corner (1.08 V, 125 C), hold at the
+fast one (1.32 V, -40 C for the cells, -55 C for the SRAMs). The run
+records are `runs/closure.rst`, `runs/release_1_1.rst` and `runs/runs.rst`.
 
-| target                                   | required                          | measured (run RL1)                         | state  |
-|------------------------------------------|-----------------------------------|--------------------------------------------|--------|
-| setup, func and shift, every corner      | 106 MHz (9.433 ns)                | +0.237 ns (func, slow)                     | met    |
-| hold, func and shift, every corner       | met                               | +0.084 ns (fast, both modes)               | met    |
-| clock slew at register pins (typical)    | at most 150 ps                    | 60.3 ps                                    | met    |
-| port-register clock skew                 | at most 0.5 ns from the mean      | 0.307 ns (`output_buffer.spare_valid`, slow) | met  |
-| macros clocked early                     | up to 0.5 ns before the register mean | 0.32 to 0.51 ns at the slow corner, 0.14 to 0.18 ns at the fast one (final extraction, no derate) | **0.008 ns over** at one macro pin |
-| die outline, frozen at RTL freeze        | 3,780,000 to 3,790,000 um2        | 2450.88 x 1546.02 um, 3,789,109 um2        | met    |
-| starting utilization                     | 53%                               | 52.86% (core 2431.68 x 1523.34 um)         | met    |
-| size                                     | about 31,000 cells (estimate); ceiling 62,000 | 40,566 at synthesis, 38,347 without buffers and ties, 49,712 placed and final | met |
-| power at full load (typical)             | reported                          | 102.87 mW over the full-load span (cells 52.3, macros 50.6, clock 14.0) | reported |
-| static IR drop at full load              | at most 3% on each rail           | 0.118% (VSS, 1.42 mV), 0.107% (VDD)        | met    |
-| idle standard-cell power                 | at most 15% of full load          | 5.4% unarmed and 5.4% armed: 2.83 mW of cells (macros 0.004 mW) against 52.08 mW of cells at full load (macros 50.45 mW), typical corner, final netlist and extraction (`make power-figures`) | met |
-| flops behind clock gates                 | at least 90%                      | 95.81% (3,268 of 3,411), final netlist     | met    |
-| scan chains                              | eight, each returns its pattern   | six of 474 and one of 475 on clk, 92 on reg_clk, all return; no macro enable while shifting | met |
-| sums against the reference model         | bit-exact                         | ten bench runs pass; gate-level simulation passes | met |
-| first sum after an image's last beat     | at most 20 cycles                 | 13                                         | met    |
-| last sum after an image's last beat      | at most 84 cycles                 | 76                                         | met    |
-| 64 x 64 image at four lanes              | 1,024 cycles                      | 1,024 (frames every 1,088)                 | met    |
-| coverage, lines and branches             | at least 90%                      | 99.5% lines, 97.6% branches                | met    |
-| mutants caught                           | 26 of 30, 14 of 20 in control     | 29 of 30, 20 of 20                         | met    |
-| DRC and LVS                              | clean, no waiver                  | 0 DRC violations over 862 rules (density not judged), LVS clean | met |
-| antennas                                 | no violation                      | none                                       | met    |
-| TopMetal2                                | no shape                          | none                                       | met    |
-| hand-off views                           | GDS, LEF, Liberty, netlists, SPEF, SDC per corner | built by `make views`, own check 26 of 26 | met |
+| target                                   | required                          | release 1.1 (run RL2)                      | release 1.0 (run RL1)                      | state (1.1) |
+|------------------------------------------|-----------------------------------|--------------------------------------------|--------------------------------------------|--------|
+| setup, func and shift, every corner      | 106 MHz (9.433 ns)                | +0.525 ns (func, slow)                     | +0.237 ns (func, slow)                     | met    |
+| hold, func and shift, every corner       | met                               | +0.084 ns (func, fast)                     | +0.084 ns (fast, both modes)               | met    |
+| clock slew at register pins (typical)    | at most 150 ps                    | 119.3 ps                                   | 60.3 ps                                    | met    |
+| port-register clock skew                 | at most 0.5 ns from the mean      | 0.277 ns (`output_buffer.res_sum[50]`, slow) | 0.307 ns (`output_buffer.spare_valid`, slow) | met  |
+| macros clocked early                     | up to 0.5 ns before the register mean | 0.13 to 0.41 ns at the slow corner, 0.08 to 0.17 ns at the fast one (final extraction, no derate) | 0.32 to 0.51 ns slow, 0.14 to 0.18 ns fast; **0.008 ns over** at one macro pin | met |
+| die outline, frozen at RTL freeze        | 3,780,000 to 3,790,000 um2        | 2450.88 x 1546.02 um, 3,789,109 um2        | the same                                   | met    |
+| starting utilization                     | 53%                               | 52.86% (core 2431.68 x 1523.34 um)         | the same                                   | met    |
+| size                                     | about 31,000 cells (estimate); ceiling 62,000 | 40,566 at synthesis, 38,347 without buffers and ties, 49,233 placed and final | 40,566, 38,347 and 49,712 | met |
+| power at full load (typical)             | reported                          | 98.98 mW over the full-load span (cells 48.4, macros 50.6, clock 10.3) | 102.87 mW (cells 52.3, macros 50.6, clock 14.0) | reported |
+| static IR drop at full load              | at most 3% on each rail           | 0.103% (VDD, 1.23 mV), 0.081% (VSS)        | 0.118% (VSS, 1.42 mV), 0.107% (VDD)        | met    |
+| idle standard-cell power                 | at most 15% of full load          | 5.2% unarmed and 5.2% armed: 2.51 mW of cells (macros 0.004 mW) against 48.22 mW of cells at full load (macros 50.45 mW), typical corner, final netlist and extraction (`make power-figures`) | 5.4% and 5.4%: 2.83 mW against 52.08 mW | met |
+| flops behind clock gates                 | at least 90%                      | 95.81% (3,268 of 3,411), final netlist     | the same                                   | met    |
+| scan chains                              | eight, each returns its pattern   | six of 474 and one of 475 on clk, 92 on reg_clk, all return; no macro enable while shifting | the same | met |
+| sums against the reference model         | bit-exact                         | ten bench runs pass; gate-level simulation passes | the same                            | met    |
+| first sum after an image's last beat     | at most 20 cycles                 | 13                                         | 13                                         | met    |
+| last sum after an image's last beat      | at most 84 cycles                 | 76                                         | 76                                         | met    |
+| 64 x 64 image at four lanes              | 1,024 cycles                      | 1,024 (frames every 1,088)                 | the same                                   | met    |
+| coverage, lines and branches             | at least 90%                      | 99.5% lines, 97.6% branches                | the same                                   | met    |
+| mutants caught                           | 26 of 30, 14 of 20 in control     | 29 of 30, 20 of 20                         | the same                                   | met    |
+| DRC and LVS                              | clean, no waiver                  | 0 DRC violations over 862 rules (density not judged), LVS clean | the same              | met    |
+| antennas                                 | no violation                      | none                                       | none                                       | met    |
+| TopMetal2                                | no shape                          | none                                       | none                                       | met    |
+| hand-off views                           | GDS, LEF, Liberty, netlists, SPEF, SDC per corner | built by `make views`, own check 33 of 33 (with the drop-in items) | own check 26 of 26 | met |
 
 The size row compares the plan's estimate of about 31,000 cells with the
 measured counts: synthesis maps the sums without full adders and the
 specification fixes four lanes, which gives about 40,600 cells
 (`runs/synthesis_lanes.rst`), and repair, clock tree and hold buffers bring
-the placed block to 49,712. The locked limit of 62,000 cells is the size
-ceiling, not a size to reach. Power and IR drop are the sign-off's, taken
-over the workload's full-load span (`load_start_ns` to `load_end_ns`); the
-idle and full-load figures of the integration notes come from
-`make power-figures`. Other figures of RL1: 660,505 um2 of standard cells,
-2,510,757 um of wire, register clock latency 3.454 ns (mean, slow corner).
-Run C1 gave +0.245 ns setup, +0.086 ns hold and 0.315 ns port skew on the
-same flow (`runs/closure.rst`).
+the placed block to 49,233 in release 1.1. The locked limit of 62,000 cells
+is the size ceiling, not a size to reach. Power and IR drop are the
+sign-off's, taken over the workload's full-load span (`load_start_ns` to
+`load_end_ns`); the idle and full-load figures of the integration notes
+come from `make power-figures`. Other figures of RL2: 645,377 um2 of
+standard cells (RL1: 660,505), 2,518,208 um of wire (RL1: 2,510,757),
+register clock latency 3.513 ns (mean, slow corner; RL1: 3.454 ns).
 
 ## Release 1.1
 
@@ -97,33 +101,40 @@ Release 1.1 must take at least 10% off the standard-cell power at full
 load and give back the setup margin and clock skew that 1.0's band-built
 tree cost, with the outline, pins, insertion delay and every requirement
 unchanged (specification, section 18). Its targets are listed below with
-release 1.0's figures and those of runs C2 and C5, recording runs of 1.1's
+release 1.0's figures, those of runs C2 and C5, recording runs of 1.1's
 flow (`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an empty
-build folder: C2 at `9c3850a`, C5 at `b18ba5a`, whose record is now
-`runs/signoff.csv`). Cell power comes from `make power-figures` (C2) and
-the same full-load window of the idle-power check (C5), timing and skew
-from the sign-off, latencies from the views reports.
+build folder: C2 at `9c3850a`, C5 at `b18ba5a`, whose record is
+`runs/signoff.csv`), and those of the release run RL2. Cell power comes
+from `make power-figures` (C2, RL2) and the same full-load window of the
+idle-power check (C5), timing and skew from the sign-off, latencies from
+the views reports.
 
-| figure | 1.0 (RL1) | 1.1 target | run C2 | run C5 | state (C5) |
-|---|---|---|---|---|---|
-| standard-cell power at full load, typical | 52.08 mW | at most 46.87 mW | 48.33 mW | 48.22 mW (7.4% less) | **missed** (recovery figure) |
-| sign-off power over the full-load span | 102.87 mW | at most 97.6 mW | 99.09 mW | 98.98 mW | **missed** (recovery figure) |
-| skew of the `clk` registers, slow | 0.667 ns | at most 0.45 ns | 0.521 ns | 0.437 ns | met |
-| mean `clk` register latency, slow and fast | 3.454 and 1.425 ns | within 0.1 ns of 1.0's | 3.524 and 1.477 ns | 3.513 and 1.474 ns | met |
-| `reg_clk` register latency, slow and fast | 0.741 and 0.311 ns | within 0.1 ns of 1.0's | 0.746 and 0.313 ns | 0.748 and 0.314 ns | met |
-| earliest macro clock pin before the `clk` register mean, slow | 0.508 ns | at most 0.5 ns | 0.418 ns | 0.406 ns | met |
-| setup slack, func, slow | +0.237 ns | at least +0.45 ns | +0.416 ns | +0.525 ns | met |
-| hold slack, slow and fast | +0.151 and +0.084 ns | at least +0.05 ns at each | +0.238 and +0.095 ns | +0.259 and +0.084 ns | met |
-| idle standard-cell power against full load | 5.4% | at most 15% | 5.2% unarmed and armed | 5.2% | met |
+| figure | 1.0 (RL1) | 1.1 target | run C2 | run C5 | release 1.1 (RL2) | state (RL2) |
+|---|---|---|---|---|---|---|
+| standard-cell power at full load, typical | 52.08 mW | at most 46.87 mW | 48.33 mW | 48.22 mW | 48.22 mW (7.4% less) | **missed** (recovery figure, three attempts) |
+| sign-off power over the full-load span | 102.87 mW | at most 97.6 mW | 99.09 mW | 98.98 mW | 98.98 mW | **missed** (recovery figure, three attempts) |
+| skew of the `clk` registers, slow | 0.667 ns | at most 0.45 ns | 0.521 ns | 0.437 ns | 0.437 ns | met |
+| mean `clk` register latency, slow and fast | 3.454 and 1.425 ns | within 0.1 ns of 1.0's | 3.524 and 1.477 ns | 3.513 and 1.474 ns | 3.513 and 1.474 ns | met |
+| `reg_clk` register latency, slow and fast | 0.741 and 0.311 ns | within 0.1 ns of 1.0's | 0.746 and 0.313 ns | 0.748 and 0.314 ns | 0.748 and 0.314 ns | met |
+| earliest macro clock pin before the `clk` register mean, slow | 0.508 ns | at most 0.5 ns | 0.418 ns | 0.406 ns | 0.406 ns | met |
+| setup slack, func, slow | +0.237 ns | at least +0.45 ns | +0.416 ns | +0.525 ns | +0.525 ns | met |
+| hold slack, slow and fast | +0.151 and +0.084 ns | at least +0.05 ns at each | +0.238 and +0.095 ns | +0.259 and +0.084 ns | +0.259 and +0.084 ns | met |
+| idle standard-cell power against full load | 5.4% | at most 15% | 5.2% unarmed and armed | 5.2% | 5.2% unarmed and armed | met |
 
-C2 and C5 gave SIGNOFF PASS (30 checks passed, `runs/signoff_c2.txt` and
-`runs/signoff_c5.txt`) and every own check passed, the views check 33 of
-33 with the abstract, pins and clock latencies held to release 1.0's. C5
-meets every target but the two power figures, which three attempts have
-missed (see below). The layout of C5 is shown below; C2's is
-`runs/layout_c2.png`.
-
-![Layout of chert_roi, run C5](runs/layout_c5.png)
+C2, C5 and RL2 gave SIGNOFF PASS (`runs/signoff_c2.txt`,
+`runs/signoff_c5.txt`, `runs/signoff_rl2.txt`) and every own check passed,
+the views check 33 of 33 with the abstract, pins and clock latencies held
+to release 1.0's. RL2 is a rebuild of C5's flow and repeats it: its final DEF and netlist,
+its GDS and SPEF files but for their dates, and every view are the same as
+C5's (`flow/release_sums.py`; checksums in the integration notes, section
+12), so C5's figures are RL2's.
+Release 1.1 meets every target but the two power figures, which three
+well-founded attempts have missed (see below); it is released under that
+clause of its plan, with the best build's figures. The layouts of C2 and C5
+are `runs/layout_c2.png` and `runs/layout_c5.png`. For the integrator,
+the integration notes (section 1.1) list what changed from 1.0; the
+Liberty models' port arcs moved by up to 0.80 ns (`make liberty-compare`,
+`runs/liberty_compare_rl2.txt`).
 
 The runs and what each change gained are in `runs/release_1_1.rst`. The
 power split of 1.0 put 26.6% of the cell power in the clock tree. Removing
@@ -151,21 +162,19 @@ notes, the reference model, the full-size RTL at four lanes (frozen at
 `c611a26`), the testbench, coverage and mutants, the constraints of both
 modes, the frozen floorplan and power grid, scan, placement, the clock tree,
 routing, the ECO, the GDS, the hand-off views and their check, the own
-checks, and release 1.0 (commit `b00139f`, run RL1). RTL freeze stands: no
-report of the routed runs asked for an RTL change.
+checks, release 1.0 (commit `b00139f`, run RL1) and release 1.1 (commit
+`3bd5257`, run RL2). RTL freeze stands: no report of the routed runs asked
+for an RTL change.
 
 Open and known weaknesses:
 
-- Release 1.1 is not made yet (section Release 1.1). Its candidate is run
-  C5 (`b18ba5a`, record `runs/signoff.csv`, also `runs/signoff_c5.csv`):
-  SIGNOFF PASS, every requirement target met, skew 0.437 ns and setup
-  +0.525 ns within their 1.1 targets, but cell power 48.22 mW (target
-  46.87) and sign-off power 98.98 mW (target 97.6) missed after three
-  attempts; the registers, their clock pins and the logic are set by the
-  frozen RTL and the workload. The release still needs a record-less `make
-  signoff` in a fresh clone of the commit that holds C5's record, and
-  `signoff run signoff/chert_roi.toml --release` on its build. Release
-  1.0's record stays in its own commit, `b00139f`.
+- Release 1.1 misses its two power targets: standard cells at full load
+  48.22 mW against at most 46.87 mW (7.4% under 1.0's 52.08 mW, not the
+  10% asked for) and the sign-off's power 98.98 mW against at most
+  97.6 mW. Three attempts were made (tree restructure, leaf sizing, sizing
+  for power); the registers, their clock pins and the logic, 33 mW
+  together, are set by the frozen RTL and the workload
+  (`runs/power_split_c5.txt`).
 - Run C3 (`44337e7`, before the clock balance) FAILED the sign-off: the
   own views check found the latest `clk` register at the fast corner
   1.653 ns, over 1.0's latest plus 0.1 ns (1.647 ns), and the faults
@@ -182,16 +191,19 @@ Open and known weaknesses:
   length and name, and two fresh builds of `9c3850a` gave the same final
   DEF, netlist and SPEF (apart from the date line) and a GDS with no
   difference but its dates (checksums in `runs/release_1_1.rst`), so the
-  Makefile's comment on exact repeats now holds. Detailed placement still
-  calls the tool's mirroring, which has repeated in every build so far.
-- The release run ran 590 rules of the kit's DRC deck (the sign-off leaves
+  Makefile's comment on exact repeats now holds; the release run RL2
+  repeated the whole of run C5 in the same way (checksums in the
+  integration notes, section 12). Detailed placement still calls the
+  tool's mirroring, which has repeated in every build so far.
+- Each release run ran 590 rules of the kit's DRC deck (the sign-off leaves
   the kit's extra rules out of a release of over 10,000 cells); the `make
-  signoff` run before it ran 862 on the same GDS and found no violation.
+  signoff` run before it ran 862 on the same GDS and found no violation
+  (RL1 and RL2).
 - In release 1.0 the setup margin is +0.237 ns, down from +0.501 ns in run
   F2, because the tree built by band is about 0.5 ns deeper and spreads
   0.667 ns, and the earliest macro clock pin arrives 0.508 ns before the
   register mean, 0.008 ns over the 0.5 ns that the specification allows
-  for (section 14). Both are recovery figures of 1.1.
+  for (section 14). Release 1.1 recovers both (+0.525 ns, 0.406 ns).
 - In 1.1's tree two register leaves and 34 upper clock nets reach across a
   band of the accumulator column (1.0: 17 nets, none of them a register
   leaf). The output buffer's registers stand along the east edge and are
@@ -249,7 +261,8 @@ coverage and mutants, the flow through scan stitching, `signoff --early` on
 the placed database and the floorplan check. `make signoff` rebuilds the
 block from a clean checkout to GDS and the hand-off views (`make views`),
 then runs the whole sign-off and the own checks, in about three hours with
-an empty build folder (run RL1: flow 1 h 51 min, sign-off 62 min, own
-checks 6 min, on four threads a stage and eight in detailed routing). Each stage is skipped when the hash of its inputs equals
+an empty build folder (run RL2: flow 2 h 05 min, sign-off 61 min, own
+checks 10 min; run RL1: 1 h 51 min, 62 min and 6 min; four threads a
+stage and eight in detailed routing). Each stage is skipped when the hash of its inputs equals
 its stamp. `make signoff SIGNOFF_FLAGS=--record` also writes
 `runs/signoff.csv`.

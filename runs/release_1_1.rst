@@ -12,7 +12,9 @@ changing the RTL, the outline, the pins or the insertion delay
 clock tree and measure each change at the clock-tree stage and at global
 route, before any detailed route. Slacks are the flow's own at the slow
 corner for setup and the fast corner for hold, with placement estimates at
-the clock tree and the router's estimate at global route.
+the clock tree and the router's estimate at global route. Release 1.1 was
+made at commit ``3bd5257`` by run RL2 (last section), with the figures of
+its recording run C5.
 
 Baseline BL1 and power split of release 1.0
 ===========================================

@@ -160,8 +160,8 @@ registers stand along the east edge, 1.1 mm from top to bottom, and its
 tree reaches the top leaves through a 1,132 um net in the strip east of the
 accumulator column (0.19 to 0.31 ns late). ``output_buffer.res_valid``
 hangs on a branch of the registers clocked straight from ``clk`` that
-crosses the column (0.16 ns late). K17 is not committed, because it has not
-been taken through a whole run.
+crosses the column (0.16 ns late). K17 was committed after run C2, together
+with E1 (section E1), and first taken through a whole run in C3.
 
 Global route and power
 ======================
@@ -667,6 +667,39 @@ file                   md5 as written                        md5 without dates (
 ``6_final_fast.spef``  ``01284cf8cc246a7f0d8a7edebea566a3``  ``1d0dabadc25b09ad8ac5c75cc6f8cc7b``
 ``6_final_typ.spef``   ``3249d0215c9d0ce7f485ef5b71f85a34``  ``3459d1f497e6c1d39b891b572799d984``
 =====================  ====================================  ====================================
+
+The released tree stage by stage, from RL2's stage reports, which equal
+C5's, are listed below. The tree stage's figures are its report's
+(``4_cts.rpt``: placement estimates, mid of the early and late arrivals,
+skew from first to last register); global route's the router's estimate
+(``5_1_grt.rpt``) and ``make power-grt`` on its database; the ECO's input
+the routed extraction as ``flow/eco.tcl`` reads it (latest arrivals, own
+spread); the sign-off's and the views reports' figures are as in C5's
+table. Port skew is judged by the sign-off only, and the stage reports do
+not give it.
+
+=========================  ============  ==============  ==============  ===============  ============  ==========
+stage                      setup, slow   hold, slow /    ``clk`` skew    ``clk`` mean,    clock slew    clock
+                           (ns)          fast (ns)       (ns)            slow / fast      (ps)          power (mW)
+=========================  ============  ==============  ==============  ===============  ============  ==========
+clock tree                 +0.784        +0.103 /        0.447           3.640 / 1.718    188, slow     not run
+                                         +0.046
+global route               +0.287        +0.239 /        not given       not given        not given     10.37
+                                         +0.064
+ECO input                  +0.472        +0.104 /        0.583 (own)     3.692, slow      not given     not run
+                                         -0.005
+sign-off                   +0.525        +0.259 /        0.437           3.513 / 1.474    119.3, typ.   10.31
+                                         +0.084
+=========================  ============  ==============  ==============  ===============  ============  ==========
+
+At the tree stage the macros were 0.272 to 0.363 ns early at the slow
+corner and 0.128 to 0.171 ns at the fast one, ``reg_clk`` at 0.769 /
+0.332 ns; global route added 43 hold buffers in its two rounds with no
+overflow, and the full-load cell power there was 48.19 mW (sign-off build:
+48.22 mW). The ECO found fast hold at -0.005 ns on the routed extraction
+and the ``clk`` registers 0.583 ns apart; after it the sign-off read
++0.084 ns and a skew of 0.437 ns (own spread on the final database
+0.459 ns, as in C5).
 
 The verdicts::
 

@@ -5,12 +5,26 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
-export BUILD := build/chert_roi
+# Configuration to build: chert_roi, the block at the requirements' outline
+# (releases 1.x), or chert_roi_compact, the compact derivative (release
+# 2.0). Each has its sign-off configuration signoff/$(CONFIG).toml, its
+# outline settings flow/outlines/$(CONFIG).tcl and its build folder.
+CONFIG ?= chert_roi
+ifeq ($(wildcard flow/outlines/$(CONFIG).tcl),)
+  $(error CONFIG=$(CONFIG) has no outline settings in flow/outlines)
+endif
+export BUILD            := build/$(CONFIG)
+export OUTLINE_SETTINGS := flow/outlines/$(CONFIG).tcl
+
+# The floorplan reads the outline settings but their tree plan, the tree
+# and ECO stages only the tree plan, so each stage hashes its own part
+OUTLINE_PLAN := <(grep -v '^set tree_' $(OUTLINE_SETTINGS))
+TREE_PLAN    := <(grep '^set tree_' $(OUTLINE_SETTINGS))
 
 # Four threads in every tool, so that runs repeat exactly
 YOSYS    := yosys
 OPENROAD := openroad -no_init -threads 4 -exit
-SIGNOFF  := signoff run signoff/chert_roi.toml
+SIGNOFF  := signoff run signoff/$(CONFIG).toml
 
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/corners.tcl flow/constraints.tcl constraints/func.sdc
@@ -42,7 +56,7 @@ synth:
 	$(call stage,1_synth,design.json $(RTL) flow/synth.tcl,$(YOSYS) -V,$(YOSYS) -c flow/synth.tcl)
 
 floorplan: synth
-	$(call stage,2_1_floorplan,$(BUILD)/1_synth.stamp flow/floorplan.tcl $(TIMING),openroad -version,$(OPENROAD) flow/floorplan.tcl)
+	$(call stage,2_1_floorplan,$(BUILD)/1_synth.stamp flow/floorplan.tcl $(OUTLINE_PLAN) $(TIMING),openroad -version,$(OPENROAD) flow/floorplan.tcl)
 
 scan: floorplan
 	$(call stage,2_2_scan,$(BUILD)/2_1_floorplan.stamp flow/scan_replace.tcl $(TIMING),openroad -version,$(OPENROAD) flow/scan_replace.tcl)

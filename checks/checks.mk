@@ -2,7 +2,9 @@
 # checks.mk : the project's own checks, included by the Makefile
 # ============================================================================
 
-CHECK_OUT  := build/checks
+# Work folder of the checks: build/checks for chert_roi, build/checks_compact
+# for chert_roi_compact
+CHECK_OUT  := build/checks$(CONFIG:chert_roi%=%)
 PYTHON_EXE ?= python3
 
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -48,15 +50,19 @@ check-scan-shift: finish
 # Placed database
 # ============================================================================
 
+# Targets of the outline checked; CHECK_OUTLINE names another outline's
+# settings instead, to see the check fail against them
+CHECK_OUTLINE ?= $(OUTLINE_SETTINGS)
+
 # Detailed placement, with every item judged
 check-floorplan: place
-	PLACED_ODB=$(BUILD)/3_3_dplace.odb SYNTH_NETLIST=$(BUILD)/1_synth.v \
+	PLACED_ODB=$(BUILD)/3_3_dplace.odb SYNTH_NETLIST=$(BUILD)/1_synth.v CHECK_OUTLINE=$(CHECK_OUTLINE) \
 	CHECK_LIBERTY=$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  $(OPENROAD) checks/floorplan_check.tcl
 
 # Global placement with stitched chains, for CI
 check-floorplan-global: stitch
-	PLACED_ODB=$(BUILD)/3_2_stitch.odb SYNTH_NETLIST=$(BUILD)/1_synth.v PLACEMENT=global \
+	PLACED_ODB=$(BUILD)/3_2_stitch.odb SYNTH_NETLIST=$(BUILD)/1_synth.v PLACEMENT=global CHECK_OUTLINE=$(CHECK_OUTLINE) \
 	CHECK_LIBERTY=$(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  $(OPENROAD) checks/floorplan_check.tcl
 
@@ -73,10 +79,12 @@ check-no-topmetal2: gds
 
 # Ports of every view against the layout's pins, the abstract's size and
 # layers, and each view present at each corner. The abstract is also held to
-# the pin tables of the integration notes, and the clock latencies to release
-# 1.0's reports in checks/reference, so that the block stays a drop-in.
+# the configuration's pin tables in the integration notes. The clock latencies
+# of chert_roi are held to release 1.0's reports in checks/reference, so that
+# the block stays a drop-in, those of chert_roi_compact to the latency table
+# in its own section of the notes.
 check-views: views
-	$(PYTHON_EXE) checks/views_check.py $(BUILD)
+	$(PYTHON_EXE) checks/views_check.py --config $(CONFIG) $(BUILD)
 
 # The Liberty models' port arcs against release 1.0's (run RL1's models in
 # checks/reference): the same pins and arcs, and the change of each arc kind
@@ -130,3 +138,38 @@ power-grt: grt
 	NETLIST=$(GRT_OUT)/5_1_grt.v POWER_ODB=$(BUILD)/5_1_grt.odb POWER_SPEF=$(GRT_OUT)/5_1_grt_typ.spef \
 	CHECK_OUT=$(GRT_OUT) bash checks/idle_power.sh
 
+# ============================================================================
+# Trial report
+# ============================================================================
+
+# Table channel density at global placement and global route, and the
+# congestion map and wire length of a fresh global route of the routed
+# database, into $(BUILD)/trial. The databases are read as they stand and no
+# stage is built, so a missing one fails.
+TRIAL_OUT     := $(BUILD)/trial
+TRIAL_FIGURES := density_gplace:channel_density_pct density_gplace:core_density_pct density_gplace:hpwl_um \
+                 density_grt:channel_density_pct density_grt:core_density_pct density_grt:hpwl_um \
+                 grt_summary:stored_wire_um grt_summary:route_wire_um grt_summary:router_wire_um \
+                 grt_summary:router_overflow grt_summary:channel_worse_mean_max_pct grt_summary:open_worse_mean_max_pct
+
+.PHONY: trial-report
+
+trial-report:
+	@for stage in 3_2_stitch 5_1_grt; do \
+	  [ -f $(BUILD)/$$stage.odb ] || { echo "trial-report: missing $(BUILD)/$$stage.odb, build it first"; exit 1; }; \
+	done
+	mkdir -p $(TRIAL_OUT)
+	rm -f $(TRIAL_OUT)/density_gplace.txt $(TRIAL_OUT)/density_grt.txt $(TRIAL_OUT)/congestion_grt.csv \
+	  $(TRIAL_OUT)/congestion_grt.rpt $(TRIAL_OUT)/congestion_grt.png $(TRIAL_OUT)/grt_summary.txt
+	TRIAL_ODB=$(BUILD)/3_2_stitch.odb TRIAL_STAGE=gplace $(OPENROAD) flow/trial_report.tcl > $(TRIAL_OUT)/gplace.log 2>&1 \
+	  || { tail -5 $(TRIAL_OUT)/gplace.log; exit 1; }
+	TRIAL_ODB=$(BUILD)/5_1_grt.odb TRIAL_STAGE=grt $(OPENROAD) flow/trial_report.tcl > $(TRIAL_OUT)/grt.log 2>&1 \
+	  || { tail -5 $(TRIAL_OUT)/grt.log; exit 1; }
+	$(PYTHON_EXE) flow/congestion_picture.py $(TRIAL_OUT)/congestion_grt.csv $(TRIAL_OUT)/grt_summary.txt \
+	  $(TRIAL_OUT)/congestion_grt.png "$(CONFIG), 5_1_grt.odb"
+	@[ -s $(TRIAL_OUT)/congestion_grt.png ] || { echo "trial-report: no picture $(TRIAL_OUT)/congestion_grt.png"; exit 1; }
+	@for figure in $(TRIAL_FIGURES); do \
+	  file=$(TRIAL_OUT)/$${figure%%:*}.txt; key=$${figure#*:}; \
+	  grep -Eq "^$$key +[0-9][0-9.]*( [0-9][0-9.]*)*$$" $$file || { echo "trial-report: no figure $$key in $$file"; exit 1; }; \
+	  echo "$${figure%%:*} $$(grep "^$$key " $$file)"; \
+	done

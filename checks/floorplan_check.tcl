@@ -12,10 +12,22 @@ set liberty_files $::env(CHECK_LIBERTY)
 set scan_exempt   [expr {[info exists ::env(SCAN_EXEMPT)] ? $::env(SCAN_EXEMPT) : {}}]
 set placement     [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "detailed"}]
 
-set target_utilization 53.0
-set utilization_margin 0.5
-set target_aspect      1.6
-set aspect_margin      0.05
+# Utilization, aspect and die-area targets come from the outline settings
+# (flow/outlines/*.tcl) of the configuration checked. CHECK_OUTLINE can name
+# another outline's settings, to see the check fail against them.
+set outline_settings [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : $::env(OUTLINE_SETTINGS)}]
+if {![file exists $outline_settings]} {
+  puts "FAIL floorplan_check: missing outline settings $outline_settings"
+  exit 1
+}
+source $outline_settings
+foreach target {target_utilization utilization_margin target_aspect aspect_margin target_die_width die_area_min die_area_max} {
+  if {![info exists $target]} {
+    puts "FAIL floorplan_check: $outline_settings sets no $target"
+    exit 1
+  }
+}
+
 set halo_um            20.0
 set channel_um         160.0
 set edge_gap_um        50.0
@@ -61,6 +73,7 @@ set core  [$block getCoreArea]
 
 puts "placed database     $placed_odb"
 puts "synthesis netlist   $synth_netlist"
+puts "outline targets     $outline_settings"
 
 # ============================================================================
 # Starting utilization
@@ -136,6 +149,11 @@ result die_aspect [expr {abs($die_aspect - $target_aspect) <= $aspect_margin}] \
   [format "%.1f x %.1f um, %.3f : 1 (target %.2f +/- %.2f)" $die_width $die_height $die_aspect $target_aspect $aspect_margin]
 result core_aspect [expr {abs($core_aspect - $target_aspect) <= $aspect_margin}] \
   [format "%.1f x %.1f um, %.3f : 1" $core_width $core_height $core_aspect]
+result die_width [expr {abs($die_width - $target_die_width) < 0.005}] \
+  [format "%.2f um (target %.2f)" $die_width $target_die_width]
+set die_area [expr {$die_width * $die_height}]
+result die_area [expr {$die_area >= $die_area_min && $die_area <= $die_area_max}] \
+  [format "%.0f um2 (target %.0f to %.0f)" $die_area $die_area_min $die_area_max]
 
 # ============================================================================
 # Macros

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# views_check.py : hand-off views, and their match with release 1.0
+# views_check.py : hand-off views against the layout and the notes
 # ============================================================================
 
 import argparse
@@ -23,6 +23,14 @@ LATENCY_TOLERANCE_NS = 0.1
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NOTES = os.path.join(ROOT, "doc", "integration.rst")
 LATENCY_REFERENCE = os.path.join(ROOT, "checks", "reference")
+
+# Where each configuration's tables stand in the integration notes. Releases
+# 1.x hold their clock latencies to release 1.0's reports (drop-in), the
+# derivative to the latency table of its own section.
+CONFIGS = {
+    "chert_roi":         {"outline_section": 2,  "pin_block": "pin tables",         "latency_section": None},
+    "chert_roi_compact": {"outline_section": 13, "pin_block": "compact pin tables", "latency_section": 13},
+}
 
 
 def views(build):
@@ -261,16 +269,16 @@ def notes_section(path, number):
     raise ValueError(f"{path} has no section {number}")
 
 
-def notes_outline(path):
+def notes_outline(path, number=2):
     """Die width, height and area of the outline table (um, um2)."""
-    for _, rows in simple_tables(notes_section(path, 2).splitlines()):
+    for _, rows in simple_tables(notes_section(path, number).splitlines()):
         for row in rows:
             if row[0] == "die":
                 match = re.fullmatch(r"([\d,]+\.\d+) x ([\d,]+\.\d+) um, ([\d,]+) um2", row[1])
                 if not match:
                     raise ValueError(f"die row '{row[1]}' of {path} not read")
                 return tuple(float(value.replace(",", "")) for value in match.groups())
-    raise ValueError(f"section 2 of {path} has no die row")
+    raise ValueError(f"section {number} of {path} has no die row")
 
 
 def bus_bits(ports, position, pitch):
@@ -299,11 +307,12 @@ SIGNAL_HEADER = ("edge", "ports", "direction", "layer", "position (um)", "pitch 
 SUPPLY_HEADER = ("net", "layer", "straps", "width (um)", "pitch (um)", "x (um)", "y (um)")
 
 
-def notes_pins(path):
-    """Signal pins, their sizes and the supply straps of the pin tables."""
+def notes_pins(path, block="pin tables"):
+    """Signal pins, their sizes and the supply straps of one marked block of pin tables."""
     with open(path) as handle:
         text = handle.read()
-    blocks = re.findall(r"^\.\. pin tables begin.*?^\.\. pin tables end$", text, re.M | re.S)
+    name = re.escape(block)
+    blocks = re.findall(rf"^\.\. {name} begin\b.*?^\.\. {name} end$", text, re.M | re.S)
     if len(blocks) != 1:
         raise ValueError(f"{path} has {len(blocks)} marked pin table blocks, not one")
     lines = blocks[0].splitlines()
@@ -346,6 +355,27 @@ def notes_pins(path):
                                   "x": tuple(float(value) for value in ranges[0].groups()),
                                   "y": tuple(float(value) for value in ranges[1].groups())}
     return {"signals": signals, "sizes": sizes, "supplies": supplies}
+
+
+LATENCY_HEADER = ("corner", "clock", "sinks", "count", "min (ns)", "mean (ns)", "max (ns)")
+
+
+def notes_latency(path, number):
+    """Rows (count, min, mean, max) of the latency table of one section, by corner, clock and sinks."""
+    found = [rows for header, rows in simple_tables(notes_section(path, number).splitlines())
+             if tuple(header) == LATENCY_HEADER]
+    if len(found) != 1:
+        raise ValueError(f"section {number} of {path} has {len(found)} clock latency tables, not one")
+    table = {}
+    for row in found[0]:
+        corner, clock, sinks, count, *values = row
+        if not re.fullmatch(r"\d[\d,]*", count) or not all(re.fullmatch(r"-?\d+\.\d+", value) for value in values):
+            raise ValueError(f"latency row '{'  '.join(row)}' of {path} not read")
+        key = (corner, clock.strip("`"), sinks)
+        if key in table:
+            raise ValueError(f"latency row {' '.join(key)} of {path} given twice")
+        table[key] = (int(count.replace(",", "")), *(float(value) for value in values))
+    return table
 
 
 def latency_report(path):
@@ -545,9 +575,9 @@ def apart(first, second):
     return abs(first - second) > POSITION_TOLERANCE_UM + 1e-9
 
 
-def notes_outline_item(lef, notes):
+def notes_outline_item(lef, notes, number):
     macro = lef_macro(lef)
-    width, height, area = notes_outline(notes)
+    width, height, area = notes_outline(notes, number)
     drawn = (macro["size"][0] / 1000, macro["size"][1] / 1000)
     problems = []
     if apart(drawn[0], width) or apart(drawn[1], height):
@@ -584,9 +614,9 @@ def lef_edge_pins(macro):
     return pins, problems
 
 
-def notes_pins_item(lef, notes):
+def notes_pins_item(lef, notes, block):
     macro = lef_macro(lef)
-    listed_pins = notes_pins(notes)
+    listed_pins = notes_pins(notes, block)
     notes_signals = listed_pins["signals"]
     drawn, problems = lef_edge_pins(macro)
     names = {name for name, pin in macro["pins"].items() if pin["use"] not in ("power", "ground")}
@@ -618,9 +648,9 @@ def notes_pins_item(lef, notes):
                       f"centre within {POSITION_TOLERANCE_UM} um")
 
 
-def notes_supplies_item(lef, notes):
+def notes_supplies_item(lef, notes, block):
     macro = lef_macro(lef)
-    notes_straps = notes_pins(notes)["supplies"]
+    notes_straps = notes_pins(notes, block)["supplies"]
     problems = []
     drawn = {}
     for name, pin in macro["pins"].items():
@@ -659,6 +689,50 @@ def notes_supplies_item(lef, notes):
                       f"within {POSITION_TOLERANCE_UM} um")
 
 
+def possessive(name):
+    return name + ("'" if name.endswith("s") else "'s")
+
+
+def judge_latency(built, rows, reference, reference_rows, clock, held_to, short):
+    """Sinks, counts and register latencies of one clock against the figures it is held to."""
+    problems = []
+    kinds = sorted(sinks for name, sinks in rows if name == clock)
+    reference_kinds = sorted(sinks for name, sinks in reference_rows if name == clock)
+    if "registers" not in reference_kinds:
+        raise ValueError(f"{reference} has no {clock} registers")
+    if kinds != reference_kinds:
+        problems.append(f"sinks {', '.join(kinds) or 'none'}, {held_to} {', '.join(reference_kinds)}")
+    for sinks in sorted(set(kinds) & set(reference_kinds)):
+        count, reference_count = rows[(clock, sinks)][0], reference_rows[(clock, sinks)][0]
+        if count != reference_count:
+            problems.append(f"{count} {sinks}, {held_to} {reference_count}")
+    if (clock, "registers") not in rows:
+        return problems + [f"no {clock} registers in {built}"], ""
+
+    # The chip's port budgets count from the mean, so it is the figure held.
+    # A new tree may narrow the spread, so the earliest and latest registers
+    # are held only to the reference range widened by the same tolerance.
+    count, low, mean, high = rows[(clock, "registers")]
+    _, reference_low, reference_mean, reference_high = reference_rows[(clock, "registers")]
+    shift = round(mean - reference_mean, 3)
+    if abs(shift) > LATENCY_TOLERANCE_NS:
+        problems.append(f"registers mean {mean:.3f} ns, {shift:+.3f} ns from {possessive(held_to)} "
+                        f"{reference_mean:.3f} ns, limit {LATENCY_TOLERANCE_NS} ns")
+    if round(reference_low - low, 3) > LATENCY_TOLERANCE_NS:
+        problems.append(f"earliest register {low:.3f} ns, over {LATENCY_TOLERANCE_NS} ns before "
+                        f"{possessive(held_to)} {reference_low:.3f} ns")
+    if round(high - reference_high, 3) > LATENCY_TOLERANCE_NS:
+        problems.append(f"latest register {high:.3f} ns, over {LATENCY_TOLERANCE_NS} ns after "
+                        f"{possessive(held_to)} {reference_high:.3f} ns")
+    detail = (f"registers mean {mean:.3f} ns against {possessive(held_to)} {reference_mean:.3f} ns ({shift:+.3f}, "
+              f"limit {LATENCY_TOLERANCE_NS} ns), {count} registers from {low:.3f} to {high:.3f} ns inside "
+              f"{possessive(short)} {reference_low:.3f} to {reference_high:.3f} ns widened by {LATENCY_TOLERANCE_NS} ns")
+    if (clock, "macro pins") in rows and (clock, "macro pins") in reference_rows:
+        detail += (f"; macro pins mean {rows[(clock, 'macro pins')][2]:.3f} ns "
+                   f"({short}: {reference_rows[(clock, 'macro pins')][2]:.3f} ns), not judged")
+    return problems, detail
+
+
 def latency_item(built, reference, corner, clock):
     title, built_corner, rows = latency_report(built)
     reference_title, reference_corner, reference_rows = latency_report(reference)
@@ -668,42 +742,19 @@ def latency_item(built, reference, corner, clock):
             problems.append(f"the {label} is of the {found} corner")
     if title != reference_title:
         problems.append(f"measured as '{title}', release 1.0 as '{reference_title}'")
+    judged, detail = judge_latency(built, rows, reference, reference_rows, clock, "release 1.0", "1.0")
+    return problems + judged, detail
 
-    kinds = sorted(sinks for name, sinks in rows if name == clock)
-    reference_kinds = sorted(sinks for name, sinks in reference_rows if name == clock)
-    if "registers" not in reference_kinds:
-        raise ValueError(f"{reference} has no {clock} registers")
-    if kinds != reference_kinds:
-        problems.append(f"sinks {', '.join(kinds) or 'none'}, release 1.0 {', '.join(reference_kinds)}")
-    for sinks in sorted(set(kinds) & set(reference_kinds)):
-        count, reference_count = rows[(clock, sinks)][0], reference_rows[(clock, sinks)][0]
-        if count != reference_count:
-            problems.append(f"{count} {sinks}, release 1.0 {reference_count}")
-    if (clock, "registers") not in rows:
-        return problems + [f"no {clock} registers in {built}"], ""
 
-    # The mean is the drop-in figure. The new tree aims at a narrower spread,
-    # so the earliest and latest registers are held only to 1.0's range
-    # widened by the same tolerance.
-    count, low, mean, high = rows[(clock, "registers")]
-    _, reference_low, reference_mean, reference_high = reference_rows[(clock, "registers")]
-    shift = round(mean - reference_mean, 3)
-    if abs(shift) > LATENCY_TOLERANCE_NS:
-        problems.append(f"registers mean {mean:.3f} ns, {shift:+.3f} ns from release 1.0's {reference_mean:.3f} ns, "
-                        f"limit {LATENCY_TOLERANCE_NS} ns")
-    if round(reference_low - low, 3) > LATENCY_TOLERANCE_NS:
-        problems.append(f"earliest register {low:.3f} ns, over {LATENCY_TOLERANCE_NS} ns before release 1.0's "
-                        f"{reference_low:.3f} ns")
-    if round(high - reference_high, 3) > LATENCY_TOLERANCE_NS:
-        problems.append(f"latest register {high:.3f} ns, over {LATENCY_TOLERANCE_NS} ns after release 1.0's "
-                        f"{reference_high:.3f} ns")
-    detail = (f"registers mean {mean:.3f} ns against release 1.0's {reference_mean:.3f} ns ({shift:+.3f}, limit "
-              f"{LATENCY_TOLERANCE_NS} ns), {count} registers from {low:.3f} to {high:.3f} ns inside 1.0's "
-              f"{reference_low:.3f} to {reference_high:.3f} ns widened by {LATENCY_TOLERANCE_NS} ns")
-    if (clock, "macro pins") in rows and (clock, "macro pins") in reference_rows:
-        detail += (f"; macro pins mean {rows[(clock, 'macro pins')][2]:.3f} ns "
-                   f"(1.0: {reference_rows[(clock, 'macro pins')][2]:.3f} ns), not judged")
-    return problems, detail
+def notes_latency_item(built, notes, number, corner, clock):
+    """The derivative's report against the latency table of its own section of the notes."""
+    _, built_corner, rows = latency_report(built)
+    problems = [] if built_corner == corner else [f"the report is of the {built_corner} corner"]
+    listed = {(name, sinks): row for (row_corner, name, sinks), row in notes_latency(notes, number).items()
+              if row_corner == corner}
+    source = f"the {corner} rows of section {number} of {notes}"
+    judged, detail = judge_latency(built, rows, source, listed, clock, "the notes", "the notes")
+    return problems + judged, detail
 
 
 # ============================================================================
@@ -713,11 +764,14 @@ def latency_item(built, reference, corner, clock):
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views of chert_roi")
     parser.add_argument("build", help="build folder of the block")
-    parser.add_argument("--notes", default=NOTES, help="integration notes with the pin tables of release 1.0")
+    parser.add_argument("--config", choices=sorted(CONFIGS), default="chert_roi",
+                        help="configuration whose tables in the notes the views are held to")
+    parser.add_argument("--notes", default=NOTES, help="integration notes with the pin tables")
     parser.add_argument("--latency-reference", default=LATENCY_REFERENCE,
-                        help="folder with the latency reports of release 1.0")
+                        help="folder with the latency reports of release 1.0, for chert_roi")
     arguments = parser.parse_args()
     build = arguments.build
+    tables = CONFIGS[arguments.config]
     report = Report()
 
     listed = dict(views(build))
@@ -746,15 +800,19 @@ def main():
         for mode in MODES:
             report.run(f"ports sdc {mode} {corner}", sdc_ports, listed[f"sdc {mode} {corner}"], reference)
 
-    # Drop-in for release 1.0
-    report.run("outline notes", notes_outline_item, listed["lef"], arguments.notes)
-    report.run("pins notes", notes_pins_item, listed["lef"], arguments.notes)
-    report.run("supplies notes", notes_supplies_item, listed["lef"], arguments.notes)
+    # Integration notes, and drop-in for release 1.0
+    report.run("outline notes", notes_outline_item, listed["lef"], arguments.notes, tables["outline_section"])
+    report.run("pins notes", notes_pins_item, listed["lef"], arguments.notes, tables["pin_block"])
+    report.run("supplies notes", notes_supplies_item, listed["lef"], arguments.notes, tables["pin_block"])
     for corner in CORNERS:
         built = os.path.join(build, f"chert_roi_latency_{corner}.txt")
         reference_path = os.path.join(arguments.latency_reference, f"latency_rl1_{corner}.txt")
         for clock in CLOCKS:
-            report.run(f"latency {clock} {corner}", latency_item, built, reference_path, corner, clock)
+            if tables["latency_section"] is None:
+                report.run(f"latency {clock} {corner}", latency_item, built, reference_path, corner, clock)
+            else:
+                report.run(f"latency {clock} {corner}", notes_latency_item, built, arguments.notes,
+                           tables["latency_section"], corner, clock)
 
     print(f"check-views: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

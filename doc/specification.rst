@@ -552,6 +552,10 @@ the tester controls the resets directly.
 13.1 Outline
 ------------
 
+The outline of this section is the requirements' outline, which releases
+1.0 and 1.1 use. The compact derivative keeps its width and has an outline
+of its own, derived in section 19.
+
 The starting utilization is 53%, taken as OpenROAD's ``initialize_floorplan``
 defines it, the standard-cell area plus the macro area over the core area.
 The outline is a rectangle of about 1.6:1 with data flowing west to east.
@@ -947,3 +951,244 @@ a hold slack of 0.05 ns plus half the shift. Branches that clock a macro keep
 the tree stage's clocks, so that every macro stays early. Delay cells at
 early capture clocks (below the setup target) are placed before this
 balance.
+
+19 Compact derivative
+=====================
+
+The compact derivative (release 2.0, configuration ``chert_roi_compact``) is
+the block of release 1.1 (commit ``3bd5257``, run RL2) in an outline 22%
+smaller, for a host chip with less room. In run RL2 the 645,377 um2 of
+placed standard cells fill about 32% of the rows beside the macros and their
+halos, and much of the channel between the table rows is empty. The
+derivative recovers that area first, and its shorter wires and a clock tree
+built for the smaller outline are its power and clock recovery.
+
+The RTL, the function, ``LANES`` = 4, the eight macros and the locked
+testbench are those of 1.1, and the synthesised netlist is the same. The pin
+names, their edges and their order along each edge, the port budgets, the
+clocks, modes and corners, and every target of the earlier sections except
+the outline also stay. The derivative is not a drop-in replacement for 1.x.
+Its outline, its west and east pin positions and its clock insertion delay
+are its own, and it has its own views and integration notes.
+
+Release 1.1 stays as it is. Its configuration and flow remain in the
+repository, and a rebuild of 1.1 at the derivative's release commit must
+give run RL2's release checksums (integration notes, section 12), so that no
+change made for the derivative reaches 1.1. The two configurations differ
+only in the files listed below.
+
+======================  ====================================  ============================================
+item                    releases 1.x                          compact derivative
+======================  ====================================  ============================================
+make                    ``CONFIG=chert_roi`` (default)        ``CONFIG=chert_roi_compact``
+outline settings        ``flow/outlines/chert_roi.tcl``       ``flow/outlines/chert_roi_compact.tcl``
+sign-off configuration  ``signoff/chert_roi.toml``            ``signoff/chert_roi_compact.toml``
+build folder            ``build/chert_roi``                   ``build/chert_roi_compact``
+======================  ====================================  ============================================
+
+19.1 Outline
+------------
+
+The outline keeps the width of the requirements' outline (section 13.1).
+The macro row, the north and south edges and the TopMetal1 strap positions
+therefore do not change, and only the height shrinks. The starting
+utilization is 68% plus or minus 0.5%, taken as in section 13.1 from the
+cell area measured at the floorplan. The floorplan reports of
+``chert_roi`` and ``chert_roi_compact`` in run T1 give the same figures for
+the same netlist, 517,174.76 um2 of standard cells and 1,440,851.06 um2 of macros,
+1.958 mm2 together. The
+derivation is listed below beside the outline of 1.x.
+
+=================================  ======================  =========================  ===========================================
+quantity                           1.x                     compact                    derivation
+=================================  ======================  =========================  ===========================================
+standard-cell area at floorplan    0.517 mm2               0.517 mm2                  measured, floorplan report
+macro area                         1.441 mm2               1.441 mm2                  4 tables and 4 accumulators
+core width                         2,431.68 um             2,431.68 um                kept
+core height                        1,523.34 um (403 rows)  1,183.14 um (313 rows)     (1.958 mm2 / 0.68) / core width =
+                                                                                      1,184.14 um, down to whole 3.78 um rows
+core area                          3,704,275 um2           2,877,018 um2              core width x core height
+starting utilization               52.86%                  68.06%                     (macro area + cell area) / core area
+die                                2,450.88 x 1,546.02 um  2,450.88 x 1,205.82 um     core plus 9.60 um east and west and
+                                                                                      11.34 um north and south, as in 1.x
+die area                           3,789,109 um2           2,955,320 um2, 22.0%       die width x die height
+                                                           less than 1.x
+die aspect                         1.59 : 1                2.03 : 1                   die width / die height
+macro row                          2,332 um                2,332 um                   unchanged
+channel between the table rows     850 um (810 um inside   510 um (470 um inside      core height - 2 x 336.46
+                                   the halos)              the halos)
+accumulator column                 908 um                  908 um                     4 x 136.97 + 2 x 160 + 40, centred on
+                                                                                      the east edge
+space above and below the column   301.51 and 309.96 um    131.41 and 139.86 um       measured, floorplan report
+=================================  ======================  =========================  ===========================================
+
+Each accumulator macro is placed with its lower edge on a row boundary, so
+the column is centred on whole rows rather than exactly. In both outlines it
+measures 911.87 um from the bottom of accumulator 3 to the top of
+accumulator 0, with 161.65 um channels and 40.69 um between the pairs. The
+space above and below it is therefore not the even split of
+(core height - 908) / 2, which gives 137.57 um here and the 308 um of
+section 13.1 in 1.x.
+
+The die area is held to the derived outline by the sign-off goal
+``die_area_um2`` of the derivative's configuration. Its limits are the
+requirements' limits without the die-area goal of 1.x's outline.
+
+19.2 Macros and channels
+------------------------
+
+The macros keep their places relative to the edges, their orientations and
+their 20 um halos, and soft blockages keep logic out of the accumulator
+channel mouths as in section 13.2. The origins (lower-left corners of the
+placed macros) from the floorplan report of ``chert_roi_compact`` in run T1
+are listed below beside those of 1.x. Every x coordinate is unchanged.
+
+========================  ======  ==========  ===================  ===========
+macro                     orient  x (um)      y, compact (um)      y, 1.x (um)
+========================  ======  ==========  ===================  ===========
+table 0                   R0      10.02       858.02               1,198.22
+table 1                   R0      834.18      858.02               1,198.22
+table 2                   MX      10.02       11.34                11.34
+table 3                   MX      834.18      11.34                11.34
+accumulator 0             R0      1,718.48    926.10               1,096.20
+accumulator 1             MX      1,718.48    627.48               797.58
+accumulator 2             R0      1,718.48    449.82               619.92
+accumulator 3             MX      1,718.48    151.20               321.30
+========================  ======  ==========  ===================  ===========
+
+The channel between the table rows runs from 347.80 to 858.02 um and still
+holds the input buffer and window logic at the west pins, each correction
+lane beside its table's pin row and the scatter array at its east end, with
+the rows 340 um closer. In 1.1 the cells fill about 40% of the channel's
+rows, and here they will fill about 65%, so the channel's own density is
+recorded at global placement and global route. The output buffer halves and
+the register port keep their corners in the strips above and below the
+accumulator column.
+
+19.3 Pins
+---------
+
+The pins keep the names, edges and order of section 13.3 and the layers and
+steps of 1.x. The pixel pins and the result pins move with the channel and the column,
+while the register port pins and the north pins keep the positions of 1.x.
+The pin rows in the floorplan of ``chert_roi_compact`` in run T1 are listed
+below.
+
+===============================  =====  ======  =====  ======  ===============================  ===========================
+ports                            edge   layer   pins   step    position (um)                    1.x (um)
+===============================  =====  ======  =====  ======  ===============================  ===========================
+``pix_*``                        west   Metal3  68     2.52    y 518.70 to 687.54               y 688.38 to 857.22
+``res_sum[63:0]``, other         east   Metal3  75     1.68    y 1,066.80 to 1,191.12           y 1,321.74 to 1,446.06
+``res_*``
+``res_sum[127:64]``              east   Metal3  64     1.68    y 28.56 to 134.40                y 113.40 to 219.24
+``reg_*``                        south  Metal2  85     1.92    x 1,949.28 to 2,110.56           the same
+``clk``, ``rst_n``, test ports   north  Metal2  20     0.96    x 804.96 to 823.20               the same
+===============================  =====  ======  =====  ======  ===============================  ===========================
+
+The pixel pins are centred on the core's middle and lie inside the table
+channel. The 75 northern result pins span 124.32 um at 1.x's step, and the
+stretch between the top of the accumulator column (1,063.07 um) and the
+top of the core (1,194.48 um) is 131.41 um. One layer therefore serves, and
+no result pin lies beside the column. The southern pins lie between the
+bottom of the core (11.34 um) and the bottom of the column (151.20 um).
+``clk`` is at x = 815.52 um on the north edge, in the gap between tables 0
+and 1.
+
+19.4 Power grid
+---------------
+
+The grid keeps the layers, widths and pitches of section 13.4: Metal1 rails
+of 0.44 um along every row, Metal5 straps of 5.0 um over each macro with
+one pair every 50 um, and TopMetal1 straps of 2.20 um at 75.60 um pitch over
+the whole core, which are the block's supply pins. Because the core width
+and its west edge are unchanged, the TopMetal1 straps stand at the same x
+positions as in 1.x and are only shorter. The Metal5 straps are placed
+relative to each macro and cross both of its supply bands as before.
+Signals route on Metal1 to Metal5, TopMetal2 is left to the chip, and the
+static IR drop must stay within 3% on each rail.
+
+19.5 Clock tree
+---------------
+
+The tree of ``clk`` is built for the new outline with no trunk delay, and
+its insertion delay is the derivative's own. The mean register latency must
+be at most 2.5 ns at the slow corner. Release 1.1 reaches 3.513 ns with its
+trunk, and its tree without the trunk read 3.06 ns at the tree stage, so
+the builder's own balancing is not enough. The tree is designed from the
+position of the ``clk`` pin on the north edge and from the register
+clusters. Its rules are listed below.
+
+===============================================  ==========================================
+rule                                             value
+===============================================  ==========================================
+trunk delay at the ``clk`` port                  none
+loads on one clock net                           at most eight
+macro clock pins before the ``clk`` register     at most 0.5 ns
+mean, slow
+clock slew at register pins, typical corner      at most 150 ps
+routed balance window of the ``clk`` registers   mean plus or minus 0.17 ns (0.34 ns
+in the ECO                                       first to last)
+===============================================  ==========================================
+
+The balance window of 1.1, 0.20 ns either side of the mean, is 0.40 ns
+wide in all and would equal the derivative's skew target. It is narrowed to
+0.17 ns either side, which keeps the balance 0.06 ns inside the target, as
+1.1's window stayed 0.05 ns inside its own target of 0.45 ns. The ECO
+otherwise balances the registers as in section 18. The port budgets still
+count from the mean register arrival, and the derivative's integration
+notes give its own insertion delay.
+
+19.6 Targets
+------------
+
+The targets of the derivative are listed below beside the figures of
+release 1.1 (run RL2). Each is measured as 1.1's was, the sign-off's
+figures where it gives them and the block's own scripts for the rest.
+
+===============================================  =======================  ==================================
+figure                                           1.1 (run RL2)            compact derivative
+===============================================  =======================  ==================================
+die area (sign-off goal)                         3,789,109 um2            2,950,000 to 2,960,000 um2
+starting utilization (floorplan check)           52.86%                   68% plus or minus 0.5%
+die aspect (floorplan check)                     1.59 : 1                 2.03 : 1 plus or minus 0.05
+standard-cell power at full load, typical        48.22 mW                 at most 46.87 mW
+(``make power-figures``)
+sign-off power over the full-load span           98.98 mW                 at most 97.6 mW
+mean ``clk`` register latency, slow              3.513 ns                 at most 2.5 ns
+skew of the ``clk`` registers, slow              0.437 ns                 at most 0.40 ns
+setup slack, func, slow (sign-off)               +0.525 ns                at least +0.45 ns
+hold slack, slow and fast, macro pins included   +0.259 and +0.084 ns     at least +0.05 ns at each corner
+(sign-off)
+earliest macro clock pin before the ``clk``      0.406 ns                 at most 0.5 ns
+register mean, slow
+clock slew at register pins, typical             119.3 ps                 at most 150 ps
+idle standard-cell power against full load,      5.2%                     at most 15%
+unarmed and armed
+wire length                                      2.518 m                  reported
+===============================================  =======================  ==================================
+
+The power, latency, skew and setup rows are recovery figures. One that
+three well-founded attempts miss is listed with its best value and cause.
+The outline rows and every requirement target are not. Release 2.0 is made
+only with SIGNOFF PASS of ``signoff/chert_roi_compact.toml`` and every
+requirement met, and the targets of the earlier sections that this table
+does not repeat hold unchanged.
+
+19.7 Checks and runs
+--------------------
+
+The floorplan check takes its aspect, utilization and die-area targets from
+the outline that it checks, read from the outline settings of the
+configuration. The compact outline is thus held to 68% and 2.03:1, and 1.x's
+to 53% and 1.6:1, and the check must be seen to fail when one outline is
+checked against the other's targets (design review, W1).
+
+The derivative holds no spare cells, as 1.x holds none, because every cell
+serves the function and a spare flop would fail the scan replacement and
+chain checks or leave an untimed endpoint. A change after tape-out
+therefore needs the base layers (design review, W2).
+
+The first runs stop at global placement and global route on both outlines
+at one commit, and compare density, the table channel's own density,
+congestion, wire length and placed timing. Detailed routing of the
+derivative starts only with no overflow and timing nearly met.

@@ -13,7 +13,7 @@ MACROS   := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 # ============================================================================
 
 cts: place
-	$(call stage,4_cts,$(BUILD)/3_3_dplace.stamp flow/cts.tcl $(TIMING),openroad -version,$(OPENROAD) flow/cts.tcl)
+	$(call stage,4_cts,$(BUILD)/3_3_dplace.stamp flow/cts.tcl $(TREE_PLAN) $(TIMING),openroad -version,$(OPENROAD) flow/cts.tcl)
 
 grt: cts
 	$(call stage,5_1_grt,$(BUILD)/4_cts.stamp flow/global_route.tcl $(TIMING),openroad -version,$(OPENROAD) flow/global_route.tcl)
@@ -23,7 +23,7 @@ route: grt
 
 # Repairs what detailed routing left at either corner, or passes through
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_2_route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_skew.tcl $(wildcard flow/eco_hold_pins.txt) $(TIMING),openroad -version,{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; })
+	$(call stage,5_3_eco,$(BUILD)/5_2_route.stamp flow/eco_extract.tcl flow/eco.tcl flow/eco_skew.tcl $(TREE_PLAN) $(wildcard flow/eco_hold_pins.txt) $(TIMING),openroad -version,{ $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/eco.tcl; })
 
 finish: eco
 	$(call stage,6_final,$(BUILD)/5_3_eco.stamp flow/finish.tcl $(TIMING),openroad -version,$(OPENROAD) flow/finish.tcl)

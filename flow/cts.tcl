@@ -12,6 +12,13 @@ source flow/constraints.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Tree plan of the outline: builder settings and the stages below that run
+# (flow/outlines/*.tcl)
+source $::env(OUTLINE_SETTINGS)
+proc tree_stage {name} {
+  return [expr {$name in $::tree_stages}]
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -215,13 +222,26 @@ proc mean_xy {pins} {
 
 # Liberty's fanout limit of 8 holds on the tree too. The dummy loads are left
 # out, because the tree builder finds no physical cell for them (CTS-0118).
-clock_tree_synthesis \
+# Built from the clock ports, the builder balances each gated tree against
+# the slowest with chains of delay buffers. Given every clock net to build
+# on its own, it adds only the few that balance the sinks of each net.
+set builder_nets {}
+if {$tree_clock_nets eq "all"} {
+  set names [list clk reg_clk]
+  foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+      lappend names [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  set builder_nets [list -clk_nets [join $names " "]]
+}
+clock_tree_synthesis {*}$builder_nets \
   -buf_list                     sg13g2_buf_8 \
   -root_buf                     sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size         8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers     200 \
+  -sink_clustering_max_diameter $tree_cluster_diameter \
+  -distance_between_buffers     $tree_buffer_distance \
   -repair_clock_nets \
   -dont_use_dummy_load \
   -balance_levels
@@ -287,61 +307,63 @@ detailed_placement
 set regional_moves    0
 set regional_siblings 0
 set regional_left     {}
-foreach clock {clk reg_clk} {
-  foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]] || ![llength [dict get [clock_loads $net] register]]} {
-      continue
-    }
-    set groups [dict create]
-    foreach pin [$net getITerms] {
-      if {![$pin isOutputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
-        dict lappend groups [pin_band $pin] $pin
-      }
-    }
-    set bands [lsearch -all -inline -not [dict keys $groups] -1]
-    set driver_band [pin_band $driver]
-    if {![llength $bands] || ([llength $bands] == 1 && $driver_band in [list -1 [lindex $bands 0]])} {
-      continue
-    }
-    set home [expr {$driver_band in $bands ? $driver_band : [lindex $bands 0]}]
-    set parent [[[$driver getInst] findITerm A] getNet]
-    set room [expr {8 - ([llength [$parent getITerms]] - 1)}]
-    foreach band $bands {
-      if {$band == $home} {
+if {[tree_stage regional]} {
+  foreach clock {clk reg_clk} {
+    foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]] || ![llength [dict get [clock_loads $net] register]]} {
         continue
       }
-      if {$room <= 0} {
-        lappend regional_left [$net getName]
+      set groups [dict create]
+      foreach pin [$net getITerms] {
+        if {![$pin isOutputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+          dict lappend groups [pin_band $pin] $pin
+        }
+      }
+      set bands [lsearch -all -inline -not [dict keys $groups] -1]
+      set driver_band [pin_band $driver]
+      if {![llength $bands] || ([llength $bands] == 1 && $driver_band in [list -1 [lindex $bands 0]])} {
         continue
       }
-      set pins [dict get $groups $band]
-      lassign [into_band {*}[mean_xy $pins] $band] x y
-      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_band_$regional_siblings]
-      set output [odb::dbNet_create $block clock_band_net_$regional_siblings]
-      $output setSigType CLOCK
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm X] connect $output
-      foreach pin $pins {
-        $pin disconnect
-        $pin connect $output
+      set home [expr {$driver_band in $bands ? $driver_band : [lindex $bands 0]}]
+      set parent [[[$driver getInst] findITerm A] getNet]
+      set room [expr {8 - ([llength [$parent getITerms]] - 1)}]
+      foreach band $bands {
+        if {$band == $home} {
+          continue
+        }
+        if {$room <= 0} {
+          lappend regional_left [$net getName]
+          continue
+        }
+        set pins [dict get $groups $band]
+        lassign [into_band {*}[mean_xy $pins] $band] x y
+        set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_band_$regional_siblings]
+        set output [odb::dbNet_create $block clock_band_net_$regional_siblings]
+        $output setSigType CLOCK
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $output
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $output
+        }
+        incr regional_siblings
+        incr room -1
       }
-      incr regional_siblings
-      incr room -1
-    }
-    if {$driver_band != $home} {
-      set pins [dict get $groups $home]
-      lassign [into_band {*}[mean_xy $pins] $home] x y
-      [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      incr regional_moves
+      if {$driver_band != $home} {
+        set pins [dict get $groups $home]
+        lassign [into_band {*}[mean_xy $pins] $home] x y
+        [$driver getInst] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr regional_moves
+      }
     }
   }
+  puts "regional leaves: $regional_moves drivers moved, $regional_siblings sibling buffers, [llength $regional_left] leaves left crossing: $regional_left"
+  detailed_placement
+  estimate_parasitics -placement
 }
-puts "regional leaves: $regional_moves drivers moved, $regional_siblings sibling buffers, [llength $regional_left] leaves left crossing: $regional_left"
-detailed_placement
-estimate_parasitics -placement
 
 # Nets below a net through buffers only
 proc branch_nets {net} {
@@ -363,60 +385,62 @@ proc distance {first second} {
 # The builder's clusters can take in a register up to 1 mm from its leaf
 # buffer, whose slew then breaks 150 ps. Such a register moves to the
 # nearest leaf of the same gated tree that has room for it.
-set moved 0
-foreach clock {clk reg_clk} {
-  set heads [list [[$block findBTerm $clock] getNet]]
-  foreach inst [$block getInsts] {
-    if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
-      lappend heads [[$inst findITerm GCLK] getNet]
-    }
-  }
-  foreach head $heads {
-    set leaves {}
-    foreach net [branch_nets $head] {
-      set driver [driver_of $net]
-      if {$driver ne "" && [is_buffer [$driver getInst]] && [llength [dict get [clock_loads $net] register]]} {
-        lappend leaves $net
+if {[tree_stage far_registers]} {
+  set moved 0
+  foreach clock {clk reg_clk} {
+    set heads [list [[$block findBTerm $clock] getNet]]
+    foreach inst [$block getInsts] {
+      if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+        lappend heads [[$inst findITerm GCLK] getNet]
       }
     }
-    set room [dict create]
-    foreach leaf $leaves {
-      dict set room $leaf [expr {9 - [llength [$leaf getITerms]]}]
-    }
-    foreach leaf $leaves {
-      set driver [[driver_of $leaf] getInst]
-      foreach pin [$leaf getITerms] {
-        set inst [$pin getInst]
-        if {[$pin isOutputSignal] || [is_buffer $inst] || [is_gate $inst] || [[$inst getMaster] isBlock]} {
-          continue
+    foreach head $heads {
+      set leaves {}
+      foreach net [branch_nets $head] {
+        set driver [driver_of $net]
+        if {$driver ne "" && [is_buffer [$driver getInst]] && [llength [dict get [clock_loads $net] register]]} {
+          lappend leaves $net
         }
-        set far [distance $inst $driver]
-        if {$far <= 120} {
-          continue
-        }
-        set best ""
-        foreach other $leaves {
-          if {$other eq $leaf || [dict get $room $other] <= 0 || ![same_side $pin [driver_of $other]]} {
+      }
+      set room [dict create]
+      foreach leaf $leaves {
+        dict set room $leaf [expr {9 - [llength [$leaf getITerms]]}]
+      }
+      foreach leaf $leaves {
+        set driver [[driver_of $leaf] getInst]
+        foreach pin [$leaf getITerms] {
+          set inst [$pin getInst]
+          if {[$pin isOutputSignal] || [is_buffer $inst] || [is_gate $inst] || [[$inst getMaster] isBlock]} {
             continue
           }
-          set near [distance $inst [[driver_of $other] getInst]]
-          if {$near < $far / 2 && ($best eq "" || $near < [lindex $best 0])} {
-            set best [list $near $other]
+          set far [distance $inst $driver]
+          if {$far <= 120} {
+            continue
           }
-        }
-        if {$best ne ""} {
-          $pin disconnect
-          $pin connect [lindex $best 1]
-          dict incr room [lindex $best 1] -1
-          dict incr room $leaf
-          incr moved
+          set best ""
+          foreach other $leaves {
+            if {$other eq $leaf || [dict get $room $other] <= 0 || ![same_side $pin [driver_of $other]]} {
+              continue
+            }
+            set near [distance $inst [[driver_of $other] getInst]]
+            if {$near < $far / 2 && ($best eq "" || $near < [lindex $best 0])} {
+              set best [list $near $other]
+            }
+          }
+          if {$best ne ""} {
+            $pin disconnect
+            $pin connect [lindex $best 1]
+            dict incr room [lindex $best 1] -1
+            dict incr room $leaf
+            incr moved
+          }
         }
       }
     }
   }
+  puts "far registers moved to nearer leaves: $moved"
+  estimate_parasitics -placement
 }
-puts "far registers moved to nearer leaves: $moved"
-estimate_parasitics -placement
 
 
 # ============================================================================
@@ -428,25 +452,27 @@ estimate_parasitics -placement
 # less power.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set leaf_count  0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
-    continue
-  }
-  set leaf 1
-  foreach pin [[[$inst findITerm X] getNet] getITerms] {
-    set load [$pin getInst]
-    if {![$pin isOutputSignal] && ([is_buffer $load] || [is_gate $load] || [[$load getMaster] isBlock])} {
-      set leaf 0
+if {[tree_stage leaf_resize]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      continue
+    }
+    set leaf 1
+    foreach pin [[[$inst findITerm X] getNet] getITerms] {
+      set load [$pin getInst]
+      if {![$pin isOutputSignal] && ([is_buffer $load] || [is_gate $load] || [[$load getMaster] isBlock])} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      $inst swapMaster $leaf_master
+      incr leaf_count
     }
   }
-  if {$leaf} {
-    $inst swapMaster $leaf_master
-    incr leaf_count
-  }
+  puts "leaf buffers resized: $leaf_count"
+  detailed_placement
+  estimate_parasitics -placement
 }
-puts "leaf buffers resized: $leaf_count"
-detailed_placement
-estimate_parasitics -placement
 
 # ============================================================================
 # Gate outputs
@@ -455,22 +481,24 @@ estimate_parasitics -placement
 # A clock gate has the drive of a small cell, and the builder can leave it
 # driving branches hundreds of um apart. Such a gate gets a buffer beside it.
 set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {![is_gate $inst]} { continue }
-  set net [[$inst findITerm GCLK] getNet]
-  set box [$net getTermBBox]
-  set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
-  if {$span > 150} {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin [$inst findITerm GCLK]]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_gate_drive_$gate_buffers -net_name clock_gate_drive_net
-    incr gate_buffers
+if {[tree_stage gate_outputs]} {
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$span > 150} {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin [$inst findITerm GCLK]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_drive_$gate_buffers -net_name clock_gate_drive_net
+      incr gate_buffers
+    }
   }
+  puts "gate output buffers: $gate_buffers"
+  detailed_placement
+  estimate_parasitics -placement
 }
-puts "gate output buffers: $gate_buffers"
-detailed_placement
-estimate_parasitics -placement
 
 # ============================================================================
 # Late gated trees
@@ -481,77 +509,79 @@ estimate_parasitics -placement
 # the net whose arrival best takes out the excess.
 set lift_count 0
 set lifts {}
-foreach clock {clk reg_clk} {
-  set all {}
-  set heads [list [[$block findBTerm $clock] getNet]]
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
-      lappend gates $inst
-    }
-  }
-  foreach pin [dict get [clock_loads [lindex $heads 0]] register] {
-    lappend all [late_arrival $pin]
-  }
-  foreach gate $gates {
-    foreach pin [dict get [clock_loads [[$gate findITerm GCLK] getNet]] register] {
-      lappend all [late_arrival $pin]
-    }
-  }
-  set clock_mean [mean $all]
-  set added [dict create]
-  foreach gate $gates {
-    set regs [dict get [clock_loads [[$gate findITerm GCLK] getNet]] register]
-    if {![llength $regs]} { continue }
-    set excess [expr {[mean [lmap pin $regs {late_arrival $pin}]] - $clock_mean}]
-    if {$excess < 0.1} { continue }
-    set pin [$gate findITerm CLK]
-    set now [late_arrival $pin]
-    lassign [$gate getLocation] pin_x pin_y
-    set best ""
-    set net [$pin getNet]
-    while {1} {
-      set driver [driver_of $net]
-      if {$driver eq "" || ![is_buffer [$driver getInst]]} { break }
-      set net   [[[$driver getInst] findITerm A] getNet]
-      set above [driver_of $net]
-      if {$above eq ""} { break }
-      set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-      # A clock gate drives weakly, and a further load slows its whole tree
-      if {$loads >= 8 || ![is_buffer [$above getInst]]} { continue }
-      lassign [[$above getInst] getLocation] x y
-      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      set gain  [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
-      set error [expr {abs($gain - $excess)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $net $gain]
+if {[tree_stage lifts]} {
+  foreach clock {clk reg_clk} {
+    set all {}
+    set heads [list [[$block findBTerm $clock] getNet]]
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+        lappend gates $inst
       }
     }
-    puts [format "late gated tree %s: %.3f ns late, best [lrange $best 0 0] gain [lindex $best 2]" [$gate getName] $excess]
-    if {$best ne "" && [lindex $best 2] > 0.05} {
-      lappend lifts [list $pin [lindex $best 1]]
-      dict incr added [lindex $best 1]
+    foreach pin [dict get [clock_loads [lindex $heads 0]] register] {
+      lappend all [late_arrival $pin]
+    }
+    foreach gate $gates {
+      foreach pin [dict get [clock_loads [[$gate findITerm GCLK] getNet]] register] {
+        lappend all [late_arrival $pin]
+      }
+    }
+    set clock_mean [mean $all]
+    set added [dict create]
+    foreach gate $gates {
+      set regs [dict get [clock_loads [[$gate findITerm GCLK] getNet]] register]
+      if {![llength $regs]} { continue }
+      set excess [expr {[mean [lmap pin $regs {late_arrival $pin}]] - $clock_mean}]
+      if {$excess < 0.1} { continue }
+      set pin [$gate findITerm CLK]
+      set now [late_arrival $pin]
+      lassign [$gate getLocation] pin_x pin_y
+      set best ""
+      set net [$pin getNet]
+      while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} { break }
+        set net   [[[$driver getInst] findITerm A] getNet]
+        set above [driver_of $net]
+        if {$above eq ""} { break }
+        set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+        # A clock gate drives weakly, and a further load slows its whole tree
+        if {$loads >= 8 || ![is_buffer [$above getInst]]} { continue }
+        lassign [[$above getInst] getLocation] x y
+        set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set gain  [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
+        set error [expr {abs($gain - $excess)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $net $gain]
+        }
+      }
+      puts [format "late gated tree %s: %.3f ns late, best [lrange $best 0 0] gain [lindex $best 2]" [$gate getName] $excess]
+      if {$best ne "" && [lindex $best 2] > 0.05} {
+        lappend lifts [list $pin [lindex $best 1]]
+        dict incr added [lindex $best 1]
+      }
     }
   }
+  foreach entry $lifts {
+    lassign $entry pin net
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_lift_$lift_count]
+    set output [odb::dbNet_create $block clock_lift_net_$lift_count]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $pin disconnect
+    $pin connect $output
+    incr lift_count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "late gated trees lifted: $lift_count"
 }
-foreach entry $lifts {
-  lassign $entry pin net
-  set driver [driver_of $net]
-  lassign [[$driver getInst] getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_lift_$lift_count]
-  set output [odb::dbNet_create $block clock_lift_net_$lift_count]
-  $output setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $pin disconnect
-  $pin connect $output
-  incr lift_count
-}
-detailed_placement
-estimate_parasitics -placement
-puts "late gated trees lifted: $lift_count"
 
 # ============================================================================
 # Balance of the gated trees
@@ -606,36 +636,38 @@ proc delay_nets {nets target} {
   return $changed
 }
 
-# Root gates against the latest of them
-set root_nets [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]
-set target [tcl::mathfunc::max {*}[lmap net $root_nets {register_mean $net}]]
-puts "root gates: [delay_nets $root_nets $target] delay buffers"
+if {[tree_stage balance]} {
+  # Root gates against the latest of them
+  set root_nets [lmap gate $root_gates {[$gate findITerm GCLK] getNet}]
+  set target [tcl::mathfunc::max {*}[lmap net $root_nets {register_mean $net}]]
+  puts "root gates: [delay_nets $root_nets $target] delay buffers"
 
-# Branches against the 90th percentile
-foreach clock {clk reg_clk} {
-  set heads [list [[$block findBTerm $clock] getNet]]
-  foreach inst [$block getInsts] {
-    if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
-      lappend heads [[$inst findITerm GCLK] getNet]
-    }
-  }
-  set branches {}
-  set arrivals {}
-  foreach head $heads {
-    foreach branch [register_branches $head] {
-      lappend branches $branch
-      foreach pin [dict get [clock_loads $branch] register] {
-        lappend arrivals [late_arrival $pin]
+  # Branches against the 90th percentile
+  foreach clock {clk reg_clk} {
+    set heads [list [[$block findBTerm $clock] getNet]]
+    foreach inst [$block getInsts] {
+      if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+        lappend heads [[$inst findITerm GCLK] getNet]
       }
     }
-  }
-  set arrivals [lsort -real $arrivals]
-  set target   [lindex $arrivals [expr {int(0.5 * [llength $arrivals])}]]
-  for {set round 0} {$round < 3} {incr round} {
-    set added [delay_nets $branches $target]
-    puts "$clock round $round: $added delay buffers towards [format %.3f $target] ns"
-    if {!$added} {
-      break
+    set branches {}
+    set arrivals {}
+    foreach head $heads {
+      foreach branch [register_branches $head] {
+        lappend branches $branch
+        foreach pin [dict get [clock_loads $branch] register] {
+          lappend arrivals [late_arrival $pin]
+        }
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target   [lindex $arrivals [expr {int(0.5 * [llength $arrivals])}]]
+    for {set round 0} {$round < 3} {incr round} {
+      set added [delay_nets $branches $target]
+      puts "$clock round $round: $added delay buffers towards [format %.3f $target] ns"
+      if {!$added} {
+        break
+      }
     }
   }
 }
@@ -687,188 +719,190 @@ proc outliers {net clock_mean} {
   return $found
 }
 
-for {set round 0} {$round < 6} {incr round} {
-  set final  [expr {$round == 5}]
-  set delays {}
-  set moves  {}
-  set lifted {}
-  foreach clock {clk reg_clk} {
-    set heads [list [[$block findBTerm $clock] getNet]]
-    foreach inst [$block getInsts] {
-      if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
-        lappend heads [[$inst findITerm GCLK] getNet]
-      }
-    }
-    set latency [dict create]
-    set branches {}
-    foreach head $heads {
-      foreach branch [register_branches $head] {
-        lappend branches $branch
-        foreach pin [dict get [clock_loads $branch] register] {
-          dict set latency $pin [late_arrival $pin]
+if {[tree_stage outliers]} {
+  for {set round 0} {$round < 6} {incr round} {
+    set final  [expr {$round == 5}]
+    set delays {}
+    set moves  {}
+    set lifted {}
+    foreach clock {clk reg_clk} {
+      set heads [list [[$block findBTerm $clock] getNet]]
+      foreach inst [$block getInsts] {
+        if {[is_gate $inst] && [clock_of [$inst findITerm CLK]] eq $clock} {
+          lappend heads [[$inst findITerm GCLK] getNet]
         }
       }
-    }
-
-    # Registers on nets that also clock gates or macros belong to no
-    # branch, and are judged one by one
-    set mixed_pins {}
-    foreach head $heads {
-      foreach net [branch_nets $head] {
-        if {$net in $branches} {
-          continue
-        }
-        foreach pin [$net getITerms] {
-          set inst [$pin getInst]
-          if {![$pin isOutputSignal] && ![is_buffer $inst] && ![is_gate $inst] && ![[$inst getMaster] isBlock]} {
-            lappend mixed_pins $pin
+      set latency [dict create]
+      set branches {}
+      foreach head $heads {
+        foreach branch [register_branches $head] {
+          lappend branches $branch
+          foreach pin [dict get [clock_loads $branch] register] {
             dict set latency $pin [late_arrival $pin]
           }
         }
       }
-    }
-    set clock_mean [mean [dict values $latency]]
-    # A gated tree that is late or early as a whole moves at its gate
-    set entries {}
-    set whole {}
-    foreach head [lrange $heads 1 end] {
-      set values {}
-      foreach branch [register_branches $head] {
-        lappend values {*}[register_latencies $branch]
-      }
-      if {![llength $values]} {
-        continue
-      }
-      if {[tcl::mathfunc::min {*}$values] > $clock_mean + 0.15} {
-        lappend entries [list late net $head [expr {[mean $values] - $clock_mean}]]
-        lappend whole {*}[register_branches $head]
-      } elseif {[tcl::mathfunc::max {*}$values] < $clock_mean - 0.15} {
-        lappend entries [list early net $head [expr {$clock_mean - [mean $values]}]]
-        lappend whole {*}[register_branches $head]
-      }
-    }
-    foreach branch $branches {
-      if {$branch ni $whole} {
-        lappend entries {*}[outliers $branch $clock_mean]
-      }
-    }
-    foreach pin $mixed_pins {
-      set value [dict get $latency $pin]
-      if {$value > $clock_mean + 0.15} {
-        lappend entries [list late pin $pin [expr {$value - $clock_mean}]]
-      } elseif {$value < $clock_mean - 0.15} {
-        lappend entries [list early pin $pin [expr {$clock_mean - $value}]]
-      }
-    }
 
-    # Timing may not be asked between odb edits, so every decision is
-    # taken before the first edit.
-    set added [dict create]
-    foreach entry $entries {
-      lassign $entry kind what item excess
-      if {$kind eq "early"} {
-        lappend delays [list $what $item [expr {int($excess / $delay_step + 0.5)}]]
-        continue
-      }
-      # Pin to move
-      if {$what eq "pin"} {
-        set pin $item
-      } else {
-        set head [[driver_of $item] getInst]
-        set pin  [$head findITerm [expr {[is_gate $head] ? "CLK" : "A"}]]
-      }
-      set now [late_arrival $pin]
-      lassign [[$pin getInst] getLocation] pin_x pin_y
-      set best ""
-      set buffered ""
-      set net [$pin getNet]
-      while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-          break
+      # Registers on nets that also clock gates or macros belong to no
+      # branch, and are judged one by one
+      set mixed_pins {}
+      foreach head $heads {
+        foreach net [branch_nets $head] {
+          if {$net in $branches} {
+            continue
+          }
+          foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isOutputSignal] && ![is_buffer $inst] && ![is_gate $inst] && ![[$inst getMaster] isBlock]} {
+              lappend mixed_pins $pin
+              dict set latency $pin [late_arrival $pin]
+            }
+          }
         }
-        set net   [[[$driver getInst] findITerm A] getNet]
-        set above [driver_of $net]
-        set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-        if {$above eq "" || ![is_buffer [$above getInst]] || $loads >= 8 || ![same_side $pin $above]} {
+      }
+      set clock_mean [mean [dict values $latency]]
+      # A gated tree that is late or early as a whole moves at its gate
+      set entries {}
+      set whole {}
+      foreach head [lrange $heads 1 end] {
+        set values {}
+        foreach branch [register_branches $head] {
+          lappend values {*}[register_latencies $branch]
+        }
+        if {![llength $values]} {
           continue
         }
-        lassign [[$above getInst] getLocation] x y
-        set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set gain   [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
-        set error  [expr {abs($gain - $excess)}]
-        if {$gain > 0.05 && ($buffered eq "" || $error < [lindex $buffered 0])} {
-          set buffered [list $error $net]
+        if {[tcl::mathfunc::min {*}$values] > $clock_mean + 0.15} {
+          lappend entries [list late net $head [expr {[mean $values] - $clock_mean}]]
+          lappend whole {*}[register_branches $head]
+        } elseif {[tcl::mathfunc::max {*}$values] < $clock_mean - 0.15} {
+          lappend entries [list early net $head [expr {$clock_mean - [mean $values]}]]
+          lappend whole {*}[register_branches $head]
         }
-        if {$length > 150} {
+      }
+      foreach branch $branches {
+        if {$branch ni $whole} {
+          lappend entries {*}[outliers $branch $clock_mean]
+        }
+      }
+      foreach pin $mixed_pins {
+        set value [dict get $latency $pin]
+        if {$value > $clock_mean + 0.15} {
+          lappend entries [list late pin $pin [expr {$value - $clock_mean}]]
+        } elseif {$value < $clock_mean - 0.15} {
+          lappend entries [list early pin $pin [expr {$clock_mean - $value}]]
+        }
+      }
+
+      # Timing may not be asked between odb edits, so every decision is
+      # taken before the first edit.
+      set added [dict create]
+      foreach entry $entries {
+        lassign $entry kind what item excess
+        if {$kind eq "early"} {
+          lappend delays [list $what $item [expr {int($excess / $delay_step + 0.5)}]]
           continue
         }
-        set gain   [expr {$now - [late_arrival $above] - 0.00025 * $length}]
-        set error  [expr {abs($gain - $excess)}]
-        if {$best eq "" || $error < [lindex $best 0]} {
-          set best [list $error $net]
+        # Pin to move
+        if {$what eq "pin"} {
+          set pin $item
+        } else {
+          set head [[driver_of $item] getInst]
+          set pin  [$head findITerm [expr {[is_gate $head] ? "CLK" : "A"}]]
         }
-      }
-      if {$final} {
-        if {$buffered ne ""} {
-          lappend lifted [list $pin [lindex $buffered 1]]
-          dict incr added [lindex $buffered 1]
+        set now [late_arrival $pin]
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        set best ""
+        set buffered ""
+        set net [$pin getNet]
+        while {1} {
+          set driver [driver_of $net]
+          if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            break
+          }
+          set net   [[[$driver getInst] findITerm A] getNet]
+          set above [driver_of $net]
+          set loads [expr {[llength [$net getITerms]] - 1 + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+          if {$above eq "" || ![is_buffer [$above getInst]] || $loads >= 8 || ![same_side $pin $above]} {
+            continue
+          }
+          lassign [[$above getInst] getLocation] x y
+          set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+          set gain   [expr {$now - [late_arrival $above] - 0.12 - 0.00025 * $length}]
+          set error  [expr {abs($gain - $excess)}]
+          if {$gain > 0.05 && ($buffered eq "" || $error < [lindex $buffered 0])} {
+            set buffered [list $error $net]
+          }
+          if {$length > 150} {
+            continue
+          }
+          set gain   [expr {$now - [late_arrival $above] - 0.00025 * $length}]
+          set error  [expr {abs($gain - $excess)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net]
+          }
         }
-      } elseif {$best ne ""} {
-        lappend moves [list $pin [lindex $best 1]]
-        dict incr added [lindex $best 1]
+        if {$final} {
+          if {$buffered ne ""} {
+            lappend lifted [list $pin [lindex $buffered 1]]
+            dict incr added [lindex $buffered 1]
+          }
+        } elseif {$best ne ""} {
+          lappend moves [list $pin [lindex $best 1]]
+          dict incr added [lindex $best 1]
+        }
       }
     }
-  }
-  if {$final} {
-    set delays {}
-  } elseif {![llength $delays] && ![llength $moves]} {
-    set round 4
-    continue
-  }
+    if {$final} {
+      set delays {}
+    } elseif {![llength $delays] && ![llength $moves]} {
+      set round 4
+      continue
+    }
 
-  foreach entry $delays {
-    lassign $entry what item count
-    if {$what eq "pin"} {
-      set where [list -net [get_nets -of_objects [sta_pin $item]] -load_pins [sta_pin $item]]
-      set inst  [$item getInst]
-    } else {
-      set where [list -net [get_nets -of_objects [sta_pin [driver_of $item]]]]
-      set inst  [[driver_of $item] getInst]
-    }
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
+    foreach entry $delays {
+      lassign $entry what item count
       if {$what eq "pin"} {
         set where [list -net [get_nets -of_objects [sta_pin $item]] -load_pins [sta_pin $item]]
+        set inst  [$item getInst]
+      } else {
+        set where [list -net [get_nets -of_objects [sta_pin [driver_of $item]]]]
+        set inst  [[driver_of $item] getInst]
       }
-      insert_buffer -buffer_cell $delay_cell {*}$where \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_delay_$delay_count -net_name clock_delay_net
-      incr delay_count
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        if {$what eq "pin"} {
+          set where [list -net [get_nets -of_objects [sta_pin $item]] -load_pins [sta_pin $item]]
+        }
+        insert_buffer -buffer_cell $delay_cell {*}$where \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clock_delay_$delay_count -net_name clock_delay_net
+        incr delay_count
+      }
     }
+    foreach entry $moves {
+      lassign $entry pin net
+      $pin disconnect
+      $pin connect $net
+    }
+    foreach entry $lifted {
+      lassign $entry pin net
+      lassign [[[driver_of $net] getInst] getLocation] x y
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_lift_$lift_count]
+      set output [odb::dbNet_create $block clock_lift_net_$lift_count]
+      $output setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      $pin disconnect
+      $pin connect $output
+      [$buffer findITerm X] connect $output
+      incr lift_count
+    }
+    puts "outliers round $round: [llength $delays] delayed, [llength $moves] moved up, [llength $lifted] lifted by a buffer"
+    detailed_placement
+    estimate_parasitics -placement
   }
-  foreach entry $moves {
-    lassign $entry pin net
-    $pin disconnect
-    $pin connect $net
-  }
-  foreach entry $lifted {
-    lassign $entry pin net
-    lassign [[[driver_of $net] getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_lift_$lift_count]
-    set output [odb::dbNet_create $block clock_lift_net_$lift_count]
-    $output setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    $pin disconnect
-    $pin connect $output
-    [$buffer findITerm X] connect $output
-    incr lift_count
-  }
-  puts "outliers round $round: [llength $delays] delayed, [llength $moves] moved up, [llength $lifted] lifted by a buffer"
-  detailed_placement
-  estimate_parasitics -placement
 }
 
 # ============================================================================
@@ -889,67 +923,69 @@ foreach inst [$block getInsts] {
     lappend flop_pins $pin
   }
 }
-set flop_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
-set macro_target [expr {$flop_mean - 0.35}]
-
 set macro_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pins {}
-  foreach pin [$inst getITerms] {
-    if {[[$pin getMTerm] getName] in {A_CLK B_CLK} && [$pin getNet] ne "NULL"} {
-      lappend pins $pin
-    }
-  }
+if {[tree_stage macro_clocks]} {
+  set flop_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
+  set macro_target [expr {$flop_mean - 0.35}]
 
-  # Nets above the macro
-  set ancestors {}
-  set net [[lindex $pins 0] getNet]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-      break
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
-    set net [[[$driver getInst] findITerm A] getNet]
-    lappend ancestors $net
-  }
+    set pins {}
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getName] in {A_CLK B_CLK} && [$pin getNet] ne "NULL"} {
+        lappend pins $pin
+      }
+    }
 
-  # Highest net late enough
-  set box     [[lindex $pins 0] getBBox]
-  set macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set chosen ""
-  foreach net $ancestors {
-    set driver [driver_of $net]
+    # Nets above the macro
+    set ancestors {}
+    set net [[lindex $pins 0] getNet]
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend ancestors $net
+    }
+
+    # Highest net late enough
+    set box     [[lindex $pins 0] getBBox]
+    set macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set macro_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set chosen ""
+    foreach net $ancestors {
+      set driver [driver_of $net]
+      lassign [[$driver getInst] getLocation] x y
+      set length   [expr {(abs($x - $macro_x) + abs($y - $macro_y)) / double($dbu)}]
+      set estimate [expr {[late_arrival $driver] + 0.12 + 0.00025 * $length}]
+      if {$estimate < $macro_target} {
+        break
+      }
+      set chosen $net
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+
+    set driver [driver_of $chosen]
     lassign [[$driver getInst] getLocation] x y
-    set length   [expr {(abs($x - $macro_x) + abs($y - $macro_y)) / double($dbu)}]
-    set estimate [expr {[late_arrival $driver] + 0.12 + 0.00025 * $length}]
-    if {$estimate < $macro_target} {
-      break
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clock_$macro_count]
+    set output [odb::dbNet_create $block macro_clock_net_$macro_count]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $output
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
     }
-    set chosen $net
+    puts "macro [$inst getName]: [llength $ancestors] nets above, hung on [$chosen getName]"
+    incr macro_count
   }
-  if {$chosen eq ""} {
-    continue
-  }
-
-  set driver [driver_of $chosen]
-  lassign [[$driver getInst] getLocation] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] macro_clock_$macro_count]
-  set output [odb::dbNet_create $block macro_clock_net_$macro_count]
-  $output setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $chosen
-  [$buffer findITerm X] connect $output
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $output
-  }
-  puts "macro [$inst getName]: [llength $ancestors] nets above, hung on [$chosen getName]"
-  incr macro_count
 }
 
 # Buffers left without loads once their registers and macros were hung
@@ -987,7 +1023,9 @@ puts "buffers without loads removed: [llength $unloaded]"
 # shallower. The difference goes back as buffers at the head of clk, which
 # delay every sink alike. The target is release 1.0's mean register latency
 # at this stage (run RL1, placement parasitics, slow corner, latest arrival).
-set trunk_target 3.821
+# The outline's tree plan gives it (flow/outlines/*.tcl); the compact
+# derivative has its own insertion delay and no trunk.
+set trunk_target $tree_trunk_target
 set trunk_count  0
 set clock_net    [[$block findBTerm clk] getNet]
 set first_load   [lindex [lmap pin [$clock_net getITerms] {expr {[$pin isOutputSignal] ? [continue] : [$pin getInst]}}] 0]
@@ -995,7 +1033,7 @@ lassign [$first_load getLocation] trunk_x trunk_y
 estimate_parasitics -placement
 set trunk_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
 set trunk_step 0.1
-while {$trunk_target - $trunk_mean > $trunk_step / 2 && $trunk_count < 12} {
+while {$trunk_target ne "none" && $trunk_target - $trunk_mean > $trunk_step / 2 && $trunk_count < 12} {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets clk] \
     -location [list [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]] \
     -buffer_name clock_trunk_$trunk_count -net_name clock_trunk_net
@@ -1005,7 +1043,7 @@ while {$trunk_target - $trunk_mean > $trunk_step / 2 && $trunk_count < 12} {
   set trunk_step [expr {$latest - $trunk_mean}]
   set trunk_mean $latest
 }
-puts [format "common trunk: %d buffers, register mean %.3f ns against %.3f ns" $trunk_count $trunk_mean $trunk_target]
+puts [format "common trunk: %d buffers, register mean %.3f ns against %s ns" $trunk_count $trunk_mean $trunk_target]
 
 # Repeaters on long macro branches
 estimate_parasitics -placement

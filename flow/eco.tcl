@@ -77,7 +77,8 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 # Clock balance on the routed extraction: the clk registers are held within
 # 2 x skew_half of their mean (flow/eco_skew.tcl)
 source flow/eco_skew.tcl
-set skew_half 0.20
+source $::env(OUTLINE_SETTINGS)
+set skew_half $tree_skew_half
 set skew_step 0.12
 set skew_delay_count 0
 set skew_lift_count  0

@@ -49,17 +49,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1 for the
-# frozen netlist, on whole sites and rows
-set core_width  2431.68
-set core_height 1523.34
+# Core, margins and pin steps of the outline that this build is for
+# (flow/outlines/*.tcl, named by OUTLINE_SETTINGS)
+source $::env(OUTLINE_SETTINGS)
 set row_height  3.78
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: starting utilization %.2f %%" $utilization]
 
 # Margins of whole sites and rows, on the tracks of both directions
-set margin_x   9.60
-set margin_y   11.34
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -168,20 +165,41 @@ foreach {lower upper} [list $bank1_bottom $bank0_bottom $bank3_bottom $bank2_bot
   $mouth setSoft
 }
 
+# East passages
+# Where a table row and an end of the accumulator column stand side by side,
+# the passage between them is the only way from the channel to the strip
+# above or below the column, and every wire to the result and register pins
+# runs through it. The outline settings can keep cells out of it there.
+if {$passage_blockage} {
+  set passage_left  [expr {$east_table_left + $table_width + $halo}]
+  set passage_right [expr {$column_left - $halo}]
+  set column_top    [expr {$bank0_bottom + $accum_height}]
+  foreach {lower upper} [list \
+      [expr {max($north_row, $bank0_bottom) - $halo}] [expr {min($core_top, $column_top + $halo)}] \
+      [expr {max($core_bottom, $bank3_bottom - $halo)}] [expr {min($core_bottom + $table_height, $bank3_bottom + $accum_height) + $halo}]] {
+    if {$upper > $lower} {
+      odb::dbBlockage_create $block \
+        [expr {round($passage_left * $dbu)}] [expr {round($lower * $dbu)}] \
+        [expr {round($passage_right * $dbu)}] [expr {round($upper * $dbu)}]
+      puts [format "passage blockage %.2f %.2f %.2f %.2f" $passage_left $lower $passage_right $upper]
+    }
+  }
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
 
 # Pins of one interface, centred on a point of an edge, on every step um.
 # Pins sit on the tracks of their layer, half their length inside the die.
-proc place_pin_row {names edge centre step} {
+proc place_pin_row {names edge centre step {side_layer Metal3}} {
   upvar die_width die_width die_height die_height
   set pitch [expr {$edge in {west east} ? 0.42 : 0.48}]
   set first [expr {round(($centre - $step * ([llength $names] - 1) / 2.0) / $pitch) * $pitch}]
   foreach name $names {
     switch $edge {
-      west  { place_pin -pin_name $name -layer Metal3 -location [list 0.5 $first]                         -pin_size {1.0 0.2} }
-      east  { place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_width - 0.5}] $first]   -pin_size {1.0 0.2} }
+      west  { place_pin -pin_name $name -layer $side_layer -location [list 0.5 $first]                         -pin_size {1.0 0.2} }
+      east  { place_pin -pin_name $name -layer $side_layer -location [list [expr {$die_width - 0.5}] $first]   -pin_size {1.0 0.2} }
       south { place_pin -pin_name $name -layer Metal2 -location [list $first 0.5]                         -pin_size {0.2 1.0} }
       north { place_pin -pin_name $name -layer Metal2 -location [list $first [expr {$die_height - 0.5}]]  -pin_size {0.2 1.0} }
     }
@@ -202,23 +220,24 @@ proc bus {name from to} {
 # Pixel input, west, in the channel between the table rows. Pixels 0 and 1
 # face the north tables, pixels 2 and 3 the south ones.
 set pixel_pins [concat [bus pix_data 32 63] {pix_eol pix_sof pix_ready pix_valid} [bus pix_data 0 31]]
-place_pin_row $pixel_pins west [expr {($core_bottom + $core_top) / 2}] 2.52
+place_pin_row $pixel_pins west [expr {($core_bottom + $core_top) / 2}] $pixel_step
 
 # Result output, east, banks 0 and 1 north of the accumulator column and
 # banks 2 and 3 south of it
 set result_control [concat {res_valid res_ready res_last} [bus res_slot 1 0] [bus res_group 5 0]]
 set column_top     [expr {$bank0_bottom + $accum_height}]
-place_pin_row [concat [bus res_sum 0 63] $result_control] east [expr {($column_top + $core_top) / 2}] 1.68
-place_pin_row [bus res_sum 127 64] east [expr {($core_bottom + $bank3_bottom) / 2}] 1.68
+place_pin_row [concat [bus res_sum 0 63] $result_control] east [expr {($column_top + $core_top) / 2}] \
+  $result_step $result_layer
+place_pin_row [bus res_sum 127 64] east [expr {($core_bottom + $bank3_bottom) / 2}] $result_step $result_layer
 
 # Register port, south, east of table macro 3
 set register_pins [concat {reg_clk reg_rst_n reg_req reg_we} [bus reg_addr 14 0] [bus reg_wdata 31 0] \
                      {reg_ack reg_err} [bus reg_rdata 31 0]]
-place_pin_row $register_pins south [expr {($east_table_left + $table_width + $core_right) / 2}] 1.92
+place_pin_row $register_pins south [expr {($east_table_left + $table_width + $core_right) / 2}] $register_step
 
 # Clocks, resets and test, north, in the gap between the north tables
 set north_pins [concat [bus scan_in 7 0] {scan_en test_mode rst_n clk} [bus scan_out 7 0]]
-place_pin_row $north_pins north [expr {$east_table_left - $table_gap / 2}] 0.96
+place_pin_row $north_pins north [expr {$east_table_left - $table_gap / 2}] $north_step
 
 # Every port placed
 set unplaced {}

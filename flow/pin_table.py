@@ -4,13 +4,15 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 import textwrap
 from collections import defaultdict
 
-BEGIN = ".. pin tables begin"
-END = ".. pin tables end"
+# Marked block of each configuration's tables in the integration notes:
+# ".. <block> begin" to ".. <block> end"
+BLOCK = "pin tables"
 EDGES = ["west", "north", "east", "south"]
 
 
@@ -151,7 +153,7 @@ def grid_table(header, rows):
     return lines
 
 
-def tables(def_path):
+def tables(def_path, block=BLOCK):
     pins, scale, width, height = read_pins(def_path)
     signals = signal_rows(pins, scale, width, height)
     supplies = supply_rows(pins, scale)
@@ -160,7 +162,9 @@ def tables(def_path):
         sizes.setdefault((row[3], row[0] in ("west", "east")), size)
 
     signal_count = sum(1 for pin in pins if pin["use"] not in ("power", "ground"))
-    lines = [f"{BEGIN}: written by flow/pin_table.py from the final DEF, not edited by hand", ""]
+    name = os.path.basename(def_path)
+    source = "the final DEF" if name == "6_final.def" else name
+    lines = [f".. {block} begin: written by flow/pin_table.py from {source}, not edited by hand", ""]
     lines += textwrap.wrap(f"The {signal_count} signal pins are listed below by edge. A position is the "
                            "centre of the pin along its edge, in um from the south-west corner of the die, "
                            "and a bus is given from its lowest to its highest bit.", 78)
@@ -177,7 +181,7 @@ def tables(def_path):
                            "and x is the range of the strap centres.", 78)
     lines.append("")
     lines += grid_table(["net", "layer", "straps", "width (um)", "pitch (um)", "x (um)", "y (um)"], supplies)
-    lines += ["", END]
+    lines += ["", f".. {block} end"]
     return lines
 
 
@@ -185,19 +189,23 @@ def main():
     parser = argparse.ArgumentParser(description="Pin and supply tables from a DEF")
     parser.add_argument("def_file")
     parser.add_argument("document", help="reStructuredText file whose marked block is replaced")
+    parser.add_argument("--block", default=BLOCK,
+                        help=f"name in the block's markers: '{BLOCK}' for chert_roi, 'compact pin tables' "
+                             "for chert_roi_compact")
     arguments = parser.parse_args()
 
     try:
-        block = tables(arguments.def_file)
+        lines = tables(arguments.def_file, arguments.block)
     except (OSError, DefError) as error:
         sys.exit(f"FAIL pin_table: {error}")
 
     with open(arguments.document) as handle:
         text = handle.read()
-    pattern = re.compile(rf"^{re.escape(BEGIN)}.*?^{re.escape(END)}$", re.M | re.S)
+    begin, end = f".. {arguments.block} begin", f".. {arguments.block} end"
+    pattern = re.compile(rf"^{re.escape(begin)}\b.*?^{re.escape(end)}$", re.M | re.S)
     if len(pattern.findall(text)) != 1:
-        sys.exit(f"FAIL pin_table: {arguments.document} needs exactly one block from '{BEGIN}' to '{END}'")
-    text = pattern.sub(lambda _: "\n".join(block), text)
+        sys.exit(f"FAIL pin_table: {arguments.document} needs exactly one block from '{begin}' to '{end}'")
+    text = pattern.sub(lambda _: "\n".join(lines), text)
     with open(arguments.document, "w") as handle:
         handle.write(text)
     print(f"pin tables of {arguments.def_file} written to {arguments.document}")

@@ -1,0 +1,96 @@
+.. ==========================================================================
+.. clock_tree_compact.rst : clock tree of the compact derivative, first tries
+.. ==========================================================================
+
+=========================================
+Clock tree of the compact derivative
+=========================================
+
+The derivative's ``clk`` tree has no trunk and must reach a mean register
+latency of at most 2.5 ns at the slow corner, with at most 0.40 ns of skew,
+at most eight loads a net, the macros at most 0.5 ns before the register
+mean and 150 ps of register clock slew at the typical corner
+(specification, section 19.5). This record holds the first tries, made on
+the derivative's detailed placement of run T1a (``3_3_dplace.odb``, md5
+``8bd1abe3``) in scratch folders, each at the tree stage on placement
+parasitics (slow corner, latest arrival, 3,319 ``clk`` registers). None of
+them meets the latency and skew targets together yet.
+
+1 Builder
+=========
+
+Release 1.1's builder settings, built from the clock ports, leave a mean of
+3.20 ns before any stage of the flow's own. The builder balances every
+gated tree against the slowest one with chains of delay buffers (163 on
+``clk``, placed about 35 um apart), so even the latest path holds a chain
+of thirteen buffers that adds 1.4 ns. ``-delay_buffer_derate 0`` changed
+nothing, and ``-no_insertion_delay`` made the tree later. Given every clock
+net by name (``-clk_nets`` with the two ports and the 63 gate outputs), the
+builder builds each net on its own and adds only the delay buffers that
+balance the sinks of one net (13 on ``clk``). The distance between
+buffers then sets the depth of the long runs from the ``clk`` pin at
+x = 815.52 um on the north edge to the east end of the core.
+
+The probes are listed below. Latencies are in ns.
+
+=====  ==============  ========  ========  =====  =====  =====  =====  =====  ======
+probe  clock nets      distance  diameter  mean   min    p10    p50    p90    max
+=====  ==============  ========  ========  =====  =====  =====  =====  =====  ======
+TB1    ports           200 um    60 um     3.202  2.906  3.041  3.170  3.368  3.618
+TB2    ports, derate 0 200 um    60 um     3.202  2.906  3.041  3.170  3.368  3.618
+TB3    ports, no ins.  200 um    60 um     3.401  1.524  2.743  3.610  3.964  4.253
+TB4    every net       200 um    60 um     2.879  1.730  2.602  2.898  3.126  3.625
+TB5    every net       250 um    100 um    2.831  1.721  2.591  2.842  3.101  3.591
+TB6    every net       300 um    100 um    2.575  1.670  2.365  2.520  2.978  3.217
+TB7    every net       300 um    150 um    2.575  1.670  2.365  2.521  2.978  3.217
+TB8    every net       400 um    60 um     2.660  1.674  2.454  2.656  3.094  3.324
+TB9    every net       400 um    100 um    2.660  1.674  2.454  2.656  3.094  3.316
+=====  ==============  ========  ========  =====  =====  =====  =====  =====  ======
+
+The cluster diameter does not matter above 100 um, and 300 um between
+buffers gives the shallowest tree. Building every net on its own is worth
+0.3 ns, and the distance another 0.3 ns.
+
+2 Stages of the flow
+====================
+
+The custom stages of ``flow/cts.tcl`` were written for 1.1's tree, whose
+gated trees the builder had already balanced. Run on an unbalanced tree
+they misbehave, and which of them run is now a setting of each outline
+(``tree_stages``). The results at the end of the tree stage are listed
+below. Skew is the spread of the ``clk`` registers, and the macro lead is
+the earliest and latest macro clock pin before the register mean.
+
+=====  ============  ====================================  =====  =====  =====  =====  ===========  ======  =========
+try    builder       stages                                mean   min    max    skew   macro lead   slew    delay
+                                                                                                     (slow)  buffers
+=====  ============  ====================================  =====  =====  =====  =====  ===========  ======  =========
+CT1    ports, 200    1.1's without the trunk               3.108  1.517  3.925  2.408  0.26-0.36    0.373   553
+CT2    every, 300    leaves, gates, lifts, balance,        2.895  2.241  3.360  1.120  0.75-1.03    0.369   3,934
+                     outliers, macros
+CT3    ports, 200    as CT2                                3.115  1.517  4.019  2.502  0.27-0.36    0.368   498
+CT4    ports, 300    as CT2                                2.732  1.104  3.616  2.512  0.22-0.35    0.520   330
+CT5    every, 300    as CT2 without outliers               2.664  2.317  3.457  1.139  0.52-0.79    0.369   45
+=====  ============  ====================================  =====  =====  =====  =====  ===========  ======  =========
+
+Slew is the worst clock pin at the slow corner, against 0.188 ns in 1.1's
+tree (run RL2). CT1 is the tree of run T1a. Its regional-leaf and
+far-register stages, written for 1.1's tall strips, put a few registers on
+leaves 1.5 ns early, and no later stage brings them back. The outlier stage,
+which moves subtrees more than 0.15 ns from the mean, runs away on a tree
+that the builder did not balance (CT2: 3,934 delay buffers). Without it (CT5) the mean is 2.66 ns, but the two output buffer
+gates, each driving 136 registers in both strips across the column, stay
+about 0.8 ns late, and the macros are clocked up to 0.79 ns early, past the
+0.5 ns rule, because the macro stage can only make a macro earlier.
+
+3 State
+=======
+
+The derivative's tree is the builder on every clock net at 300 um with the
+leaf, gate-output, lift, balance and macro stages (CT5), for the floorplan
+trial only. It misses the skew target (1.14 ns against 0.40 ns) and the
+macro rule (0.79 ns against 0.5 ns) at the tree stage, and its latency
+(2.66 ns) is 0.16 ns over the target. The stages that it still needs are a
+delay stage for early macros, and for the late output buffer trees one
+buffer per strip under each gate, so that neither half waits for the
+other.

@@ -146,27 +146,31 @@ power-grt: grt
 # congestion map and wire length of a fresh global route of the routed
 # database, into $(BUILD)/trial. The databases are read as they stand and no
 # stage is built, so a missing one fails.
+# TRIAL_FAILED=1 reads the database of a global route that ended with
+# overflow (5_1_grt_failed.odb), which holds no stored routes.
 TRIAL_OUT     := $(BUILD)/trial
+TRIAL_FAILED  ?= 0
+TRIAL_GRT     := $(BUILD)/5_1_grt$(if $(filter 1,$(TRIAL_FAILED)),_failed).odb
 TRIAL_FIGURES := density_gplace:channel_density_pct density_gplace:core_density_pct density_gplace:hpwl_um \
                  density_grt:channel_density_pct density_grt:core_density_pct density_grt:hpwl_um \
-                 grt_summary:stored_wire_um grt_summary:route_wire_um grt_summary:router_wire_um \
+                 $(if $(filter 1,$(TRIAL_FAILED)),,grt_summary:stored_wire_um) grt_summary:route_wire_um grt_summary:router_wire_um \
                  grt_summary:router_overflow grt_summary:channel_worse_mean_max_pct grt_summary:open_worse_mean_max_pct
 
 .PHONY: trial-report
 
 trial-report:
-	@for stage in 3_2_stitch 5_1_grt; do \
-	  [ -f $(BUILD)/$$stage.odb ] || { echo "trial-report: missing $(BUILD)/$$stage.odb, build it first"; exit 1; }; \
+	@for odb in $(BUILD)/3_2_stitch.odb $(TRIAL_GRT); do \
+	  [ -f $$odb ] || { echo "trial-report: missing $$odb, build it first"; exit 1; }; \
 	done
 	mkdir -p $(TRIAL_OUT)
 	rm -f $(TRIAL_OUT)/density_gplace.txt $(TRIAL_OUT)/density_grt.txt $(TRIAL_OUT)/congestion_grt.csv \
 	  $(TRIAL_OUT)/congestion_grt.rpt $(TRIAL_OUT)/congestion_grt.png $(TRIAL_OUT)/grt_summary.txt
 	TRIAL_ODB=$(BUILD)/3_2_stitch.odb TRIAL_STAGE=gplace $(OPENROAD) flow/trial_report.tcl > $(TRIAL_OUT)/gplace.log 2>&1 \
 	  || { tail -5 $(TRIAL_OUT)/gplace.log; exit 1; }
-	TRIAL_ODB=$(BUILD)/5_1_grt.odb TRIAL_STAGE=grt $(OPENROAD) flow/trial_report.tcl > $(TRIAL_OUT)/grt.log 2>&1 \
+	TRIAL_ODB=$(TRIAL_GRT) TRIAL_STAGE=grt TRIAL_FAILED=$(TRIAL_FAILED) $(OPENROAD) flow/trial_report.tcl > $(TRIAL_OUT)/grt.log 2>&1 \
 	  || { tail -5 $(TRIAL_OUT)/grt.log; exit 1; }
 	$(PYTHON_EXE) flow/congestion_picture.py $(TRIAL_OUT)/congestion_grt.csv $(TRIAL_OUT)/grt_summary.txt \
-	  $(TRIAL_OUT)/congestion_grt.png "$(CONFIG), 5_1_grt.odb"
+	  $(TRIAL_OUT)/congestion_grt.png "$(CONFIG), $(notdir $(TRIAL_GRT))"
 	@[ -s $(TRIAL_OUT)/congestion_grt.png ] || { echo "trial-report: no picture $(TRIAL_OUT)/congestion_grt.png"; exit 1; }
 	@for figure in $(TRIAL_FIGURES); do \
 	  file=$(TRIAL_OUT)/$${figure%%:*}.txt; key=$${figure#*:}; \

@@ -134,47 +134,49 @@ takes both outlines through global placement and global route at one commit
 (``runs/floorplan_trial.rst``), and run CP1 is the derivative's first whole
 run.
 
-====  ==========================================  ========  ========================================  ================================  ==================================
-id    failing case                                severity  fix                                       covering test or run              state
-====  ==========================================  ========  ========================================  ================================  ==================================
-W1    The floorplan check holds every outline to  serious   The requirements' outline is 1.x's. The   ``make check-floorplan            to be run
-      1.6:1 plus or minus 0.05 and 53% plus or              derivative's outline (68% plus or minus   CONFIG=chert_roi_compact`` and
-      minus 0.5%, so its aspect and utilization             0.5%, 2,450.88 um wide, at most           the same check on ``chert_roi``,
-      items fail on the 2.03:1, 68% outline in              2,960,000 um2) is its own requirement,    each passing on its own outline,
-      CI and in ``make signoff``, and a                     held by a die-area goal in its            and the fault in which the check
-      derivative with every requirement met                 configuration. The floorplan check takes  meets the other outline's
-      cannot be made. No 1.6:1 outline of the               its aspect, utilization and die-area      targets and must fail
+====  ==========================================  ========  ========================================  ==================================  ==================================
+id    failing case                                severity  fix                                       covering test or run                state
+====  ==========================================  ========  ========================================  ==================================  ==================================
+W1    The floorplan check holds every outline to  serious   The requirements' outline is 1.x's. The   ``make check-floorplan`` on each    run T1: 37 of 37 items pass on
+      1.6:1 plus or minus 0.05 and 53% plus or              derivative's outline (68% plus or minus   configuration, with its own and     each outline with its own targets;
+      minus 0.5%, so its aspect and utilization             0.5%, 2,450.88 um wide, at most           with the other outline's targets    each fails 4 items (utilization,
+      items fail on the 2.03:1, 68% outline in              2,960,000 um2) is its own requirement,    (``CHECK_OUTLINE``), and the fault  aspects, die area) against the
+      CI and in ``make signoff``, and a                     held by a die-area goal in its            ``floorplan_die_of_other_outline``  other's; the fault's die gives
+      derivative with every requirement met                 configuration. The floorplan check takes  of the derivative's configuration   FAIL die_area. The fault in a
+      cannot be made. No 1.6:1 outline of the               its aspect, utilization and die-area                                          sign-off run: to be run
       target area holds the 2,332 um macro row              targets from the outline that it checks.
       (its core is 2,157 um wide).
-W2    A plain spare flop fails the floorplan      serious   The derivative holds no spare cells, as   synthesised netlist checksum      netlist: run T1's md5 is
-      check's scan replacement item, a tied scan            1.x holds none. The integration notes     equal to 1.1's (``1_synth.v``     36a5bcd7fc991f956ad7081c14d0cc32,
-      flop fails its chain item and the scan                say that a change after tape-out needs    md5), run T1; the floorplan       the same as run RL2's; scan chain
-      shift check ("scan flops outside chains"),            the base layers.                          check's scan chain items and the  and scan shift checks to be run
-      and a spare flop with a tied clock leaves                                                       scan shift check (``make
-      a D pin that no mode times, which the CI                                                        check-scan-shift
-      flow's endpoint check fails. Every cell                                                         CONFIG=chert_roi_compact``), run
-      must also serve the function.                                                                   CP1
-W3    Once the accumulator column sits on whole   minor     The outline is derived with the column    floorplan report of               floorplan of run T1: 131.41 and
-      rows, the strips above and below it are               on whole rows (specification, section     ``chert_roi_compact``, run T1;    139.86 um; placement to be run
-      about 131 and 140 um, not an even 138 um              19.1).                                    placement of the strips, run T1
-      each, and the output buffer halves and the                                                      and run CP1
-      register port must fit in them.
-W4    The 75 northern result pins need about 124  minor     The pins span 124.32 um, from 1,066.80    pin positions in the floorplan    positions measured in run T1's
-      um at 1.x's step of 1.68 um, in a stretch             to 1,191.12 um, inside the 131.41 um      of run T1; pin-side items of      floorplan; check to be run
-      of about 131 um above the column, so they             between the column top and the core top,  ``make check-floorplan
-      could reach beside the column or need a               so Metal3 alone serves.                   CONFIG=chert_roi_compact``, run
-      second layer.                                                                                   CP1
-W5    The skew target of 0.40 ns is as wide as    minor     The routed balance window narrows to      own spread after the ECO and the  to be run
+W2    A plain spare flop fails the floorplan      serious   The derivative holds no spare cells, as   synthesised netlist checksum equal  netlist md5 36a5bcd7, the same as
+      check's scan replacement item, a tied scan            1.x holds none. The integration notes     to 1.1's; the floorplan check's     run RL2's (run T1); scan items
+      flop fails its chain item and the scan                say that a change after tape-out needs    scan items; the scan shift check    pass at placement (run T1b) and in
+      shift check ("scan flops outside chains"),            the base layers.                          (``make check-scan-shift            CI; scan shift: to be run, no
+      and a spare flop with a tied clock leaves                                                       CONFIG=chert_roi_compact``) on a    finished build yet
+      a D pin that no mode times, which the CI                                                        finished build
+      flow's endpoint check fails. Every cell
+      must also serve the function.
+W3    Once the accumulator column sits on whole   minor     The outline is derived with the column    floorplan report and placement of   strips of 131.41 and 139.86 um
+      rows, the strips above and below it are               on whole rows (specification, section     the strips, runs T1a and T1b        (run T1); they hold the output
+      about 131 and 140 um, not an even 138 um              19.1).                                                                        buffer halves and register port,
+      each, and the output buffer halves and the                                                                                          but also most of banks 0 and 3's
+      register port must fit in them.                                                                                                     accumulate loops, and their
+                                                                                                                                          passages overflow at global route
+                                                                                                                                          (runs T1a, T1b): open
+W4    The 75 northern result pins need about 124  minor     The pins span 124.32 um, from 1,066.80    pin positions in the floorplan;     positions measured in run T1's
+      um at 1.x's step of 1.68 um, in a stretch             to 1,191.12 um, inside the 131.41 um      the pin-side items of the           floorplan; pin_sides passes (run
+      of about 131 um above the column, so they             between the column top and the core top,  floorplan check                     T1b)
+      could reach beside the column or need a               so Metal3 alone serves.
+      second layer.
+W5    The skew target of 0.40 ns is as wide as    minor     The routed balance window narrows to      own spread after the ECO and the    to be run, no routed build yet
       the window that 1.1's routed balance works            0.17 ns either side of the mean (0.34     sign-off's skew of the ``clk``
-      to (0.20 ns either side of the mean), so              ns).                                      registers, run CP1 and the
-      the balance could leave the skew at the                                                         release runs
+      to (0.20 ns either side of the mean), so              ns).                                      registers in a whole run
+      the balance could leave the skew at the
       target's edge.
-W6    1.1's tree without its trunk read 3.06 ns   minor     No trunk delay. The tree is designed      mean ``clk`` register latency at  to be run
-      at the tree stage, so a mean latency of at            from the ``clk`` pin on the north edge    the tree stage and in the views'
-      most 2.5 ns cannot come from the builder's            and the register clusters.                latency reports, run CP1
-      balancing alone.
-W7    The table channel fills about 65% of its    minor     The channel's own density is recorded at  run T1, both outlines at one      to be run
-      rows against about 40% in 1.1, which a                global placement and global route.        commit
-      mean density over the whole block would                                                         (``runs/floorplan_trial.rst``)
-      not show.
-====  ==========================================  ========  ========================================  ================================  ==================================
+W6    1.1's tree without its trunk read 3.06 ns   minor     No trunk delay. The tree is designed      mean ``clk`` register latency at    runs CT1 to CT5 and T1b: best
+      at the tree stage, so a mean latency of at            from the ``clk`` pin on the north edge    the tree stage, and in the views'   2.648 ns at the tree stage (T1b),
+      most 2.5 ns cannot come from the builder's            and the register clusters.                latency reports of a whole run      skew 0.973 ns and macros up to
+      balancing alone.                                                                                                                    0.749 ns early; open
+W7    The table channel fills about 65% of its    minor     The channel's own density is recorded at  run T1, both outlines at one        33.4% and 35.8% in 1.1, 52.5% and
+      rows against about 40% in 1.1, which a                global placement and global route.        commit                              55.1% in the derivative at global
+      mean density over the whole block would                                                         (``runs/floorplan_trial.rst``)      placement and global route (runs
+      not show.                                                                                                                           T1, T1b)
+====  ==========================================  ========  ========================================  ==================================  ==================================

@@ -1059,9 +1059,16 @@ accumulator 3             MX      1,718.48    151.20               321.30
 The channel between the table rows runs from 347.80 to 858.02 um and still
 holds the input buffer and window logic at the west pins, each correction
 lane beside its table's pin row and the scatter array at its east end, with
-the rows 340 um closer. In 1.1 the cells fill about 40% of the channel's
-rows, and here they will fill about 65%, so the channel's own density is
-recorded at global placement and global route. The output buffer halves and
+the rows 340 um closer. At global placement the cells fill 33.4% of the
+table channel's rows in 1.1 and 52.5% in the derivative (runs T1 and T1b),
+so the channel's own density is recorded at global placement and global
+route.
+
+Where a table row and an end of the accumulator column stand side by side,
+over 205 um at each end against 28 um in 1.x, the 60 um of rows between
+them carry every wire between the channel and the strips above and below
+the column. A placement blockage keeps cells out of that stretch of each
+passage (setting ``passage_blockage`` of the outline). The output buffer halves and
 the register port keep their corners in the strips above and below the
 accumulator column.
 
@@ -1129,6 +1136,12 @@ clock slew at register pins, typical corner      at most 150 ps
 routed balance window of the ``clk`` registers   mean plus or minus 0.17 ns (0.34 ns
 in the ECO                                       first to last)
 ===============================================  ==========================================
+
+The builder builds every clock net on its own, the two clock ports and
+the 63 gate outputs, with 300 um between buffers, because built from the
+ports it balances each gated tree against the slowest with chains of delay
+buffers. Which of the flow's own tree stages run is a setting of the
+outline (``tree_stages``), and the trunk is 1.x's alone.
 
 The balance window of 1.1, 0.20 ns either side of the mean, is 0.40 ns
 wide in all and would equal the derivative's skew target. It is narrowed to

@@ -21,8 +21,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-# The grt stage is routed again, so its database must hold global routes
-if {$stage eq "grt"} {
+# The grt stage is routed again, so its database must hold global routes.
+# The database that a failed global route left (TRIAL_FAILED=1) holds none,
+# and only the fresh route is reported for it.
+set failed [expr {[info exists ::env(TRIAL_FAILED)] && $::env(TRIAL_FAILED)}]
+if {$stage eq "grt" && !$failed} {
   set guided 0
   foreach net [$block getNets] {
     if {[llength [$net getGuides]]} {
@@ -210,8 +213,12 @@ proc layer_wire_length {} {
 }
 
 # The router takes up the stored routes on its first call
-grt::have_routes
-set stored_wire [layer_wire_length]
+if {$failed} {
+  set stored_wire none
+} else {
+  grt::have_routes
+  set stored_wire [format %.0f [layer_wire_length]]
+}
 
 # Timing views and constraints, so that clock nets are found as in the flow
 source flow/corners.tcl
@@ -272,8 +279,10 @@ read_usage routed
 # in the router, so this pass comes last. In that pass the macro pins of the
 # skipped nets block a track or two of their own, so the blocked count is
 # cut back to the routed pass's total where it is over.
+# Without its own report file this call wrote one under a garbage name in
+# the working folder, the name left over from the routed pass.
 suppress_message GRT 280
-global_route -skip_large_fanout_nets 0 -allow_congestion
+global_route -skip_large_fanout_nets 0 -allow_congestion -congestion_report_file $out/congestion_${stage}_blocked.rpt
 unsuppress_message GRT 280
 read_usage blocked
 
@@ -374,7 +383,7 @@ set summary [list \
   core_um               [box_um $core] \
   channel_um            [dict get $density channel_um] \
   gcell_grid            "$columns x $rows" \
-  stored_wire_um        [format %.0f $stored_wire] \
+  stored_wire_um        $stored_wire \
   route_wire_um         [format %.0f $route_wire] \
   router_wire_um        $router_wire \
   router_overflow       $router_overflow \

@@ -86,11 +86,25 @@ about 0.8 ns late, and the macros are clocked up to 0.79 ns early, past the
 3 State
 =======
 
-The derivative's tree is the builder on every clock net at 300 um with the
-leaf, gate-output, lift, balance and macro stages (CT5), for the floorplan
-trial only. It misses the skew target (1.14 ns against 0.40 ns) and the
-macro rule (0.79 ns against 0.5 ns) at the tree stage, and its latency
-(2.66 ns) is 0.16 ns over the target. The stages that it still needs are a
-delay stage for early macros, and for the late output buffer trees one
-buffer per strip under each gate, so that neither half waits for the
-other.
+The derivative's tree plan at ``02601f7`` is CT5's: the builder on every
+clock net at 300 um with the leaf, gate-output, lift, balance and macro
+stages. On the placement of run T1b it gives a mean of 2.648 ns (2.370 to
+3.342 ns, skew 0.973 ns), the macros 0.500 to 0.749 ns before the register
+mean and a worst clock pin slew of 0.481 ns at the slow corner (RL2:
+0.188 ns), whose pin was not looked up. It misses the latency target by
+0.15 ns and the skew target and the macro rule outright, so it is the
+first attempt only.
+
+By gate (T1b's tree database, latest arrival at the slow corner, placement
+parasitics), most gated trees reach their registers between 2.50 ns (the
+input buffer entries) and 2.90 ns. Four groups are late: the output buffer
+head and spare gates (273 registers in both strips, across the column,
+3.23 and 3.24 ns), the control address and read gates in the southern
+strip (74 registers, 3.16 and 3.14 ns) and bank 3's sum gate (28
+registers, 3.08 ns). The table macros are clocked at 1.99 to 2.08 ns and
+the accumulator macros at 2.16 to 2.26 ns. The stages that the tree still
+needs are therefore a delay stage for early macros and, for the output
+buffer, one buffer per strip under each gate, so that neither half waits
+for the other. A mean of 2.5 ns also needs the bulk of the gated trees
+about 0.2 ns faster, which sets the next attempt's aim at the gates' own
+drive (``sg13g2_slgcp_1``) and the depth under them.

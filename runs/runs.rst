@@ -66,6 +66,18 @@ E2d     scratch   flow report       +0.473    0         +0.073     n/a       0  
 C4      268e0ca   detailed route    n/a       n/a       n/a        n/a       n/a    not kept     release_1_1.rst
 C5      b18ba5a   sign-off          +0.525    0         +0.084     n/a       0      645,377      release_1_1.rst
 RL2     3bd5257   sign-off          +0.525    0         +0.084     n/a       0      645,377      release_1_1.rst
+T1      02601f7   global route      +0.287    0         +0.064     0         n/a    642,784      floorplan_trial.rst
+T1a     scratch   global route      n/a       n/a       n/a        1,113     n/a    not kept     floorplan_trial.rst
+T1b     02601f7   global route      n/a       n/a       n/a        133       n/a    not kept     floorplan_trial.rst
+T1c     scratch   detailed place    -2.908    -74.719   -0.445     14,041    n/a    not kept     floorplan_trial.rst
+T1d     scratch   global place      +0.331    0         n/a        n/a       n/a    not kept     floorplan_trial.rst
+T1e     scratch   global route      n/a       n/a       n/a        stopped   n/a    not kept     floorplan_trial.rst
+T1f     scratch   detailed place    -0.180    -0.240    -0.410     7,753     n/a    not kept     floorplan_trial.rst
+CT1     scratch   clock tree        +0.239    0         +0.037     n/a       n/a    not kept     clock_tree_compact.rst
+CT2     scratch   clock tree        +0.838    0         +0.042     n/a       n/a    not kept     clock_tree_compact.rst
+CT3     scratch   clock tree        +0.160    0         +0.046     n/a       n/a    not kept     clock_tree_compact.rst
+CT4     scratch   clock tree        +0.254    0         +0.029     n/a       n/a    not kept     clock_tree_compact.rst
+CT5     scratch   clock tree        +0.769    0         +0.044     n/a       n/a    not kept     clock_tree_compact.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -85,7 +97,14 @@ run the ECO and finishing stages on run C2's routed database. C4 was stopped
 in detailed routing. C3 and C5 are recording runs like C2; C3 failed the own
 views check, and C5's record is ``runs/signoff.csv``. RL2 is the release
 run of release 1.1, made like RL1 at the commit that holds C5's record; it
-repeats C5's products.
+repeats C5's products. T1 and T1b are the floorplan trial of the compact
+derivative, ``make grt`` of each configuration at one commit; T1a and T1c
+to T1e try the derivative's placement from scratch copies of the scripts,
+and CT1 to CT5 its clock tree on T1a's placed database. The derivative's
+global routes ended with overflow, so their slacks were not reported; T1e's
+was stopped, T1d's detailed placement and T1f's tree stage failed, and the
+overflow of T1c and T1f is the estimate at detailed placement. Hold at the clock tree stage is before the
+routed repair.
 From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure
 before hold repair. At global route (G) they come from the router's

@@ -9,7 +9,7 @@ read_db $path
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-$block setDieArea [odb::Rect 0 0 [expr {round(2450.88 * $dbu)}] [expr {round(1546.02 * $dbu)}]]
+$block setDieArea [odb::new_Rect 0 0 [expr {round(2450.88 * $dbu)}] [expr {round(1546.02 * $dbu)}]]
 puts "die now [[$block getDieArea] dx] x [[$block getDieArea] dy] dbu"
 
 write_db $path

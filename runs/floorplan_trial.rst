@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. floorplan_trial.rst : both outlines at global placement and global route
+.. ==========================================================================
+
+==================================================
+Floorplan trial of the compact derivative (run T1)
+==================================================
+
+Run T1 takes the requirements' outline (``chert_roi``, releases 1.x) and
+the compact derivative's outline (``chert_roi_compact``, 2,450.88 x
+1,205.82 um) through global placement, the clock tree and global route at
+one commit, ``make grt`` and ``make grt CONFIG=chert_roi_compact``, and
+``make trial-report`` reads the table channel's own density, the congestion
+map and the wire length of each. The derivative did not route in T1: its
+global route ends with overflow, for the cause given in section 3. Detailed
+routing was therefore not started.
+
+1 Requirements' outline
+=======================
+
+At ``02601f7`` the configuration ``chert_roi`` rebuilds release 1.1. Its
+synthesised netlist, floorplan, detailed placement and tree databases have
+the md5 of run RL2's (``1_synth.v`` 36a5bcd7, ``2_1_floorplan.odb``
+723431b5, ``3_3_dplace.odb`` 2aa9b116, ``4_cts.odb`` 1974bcf9). Its global
+route database differs from RL2's in bytes (29cbb348 against 56868d1d),
+while the DEF and the routing guides written from the two are the same
+and the stage's slacks and log agree but for run times. An earlier pass
+through global route, with the tree script before its stages became
+settings, gave RL2's ``5_1_grt.odb`` byte for byte. The derivative's
+settings and stages therefore reach nothing of 1.1 up to global route.
+
+2 Side by side
+==============
+
+The figures of both outlines are listed below. Placed timing is the
+detailed placement report at the slow corner with ideal clocks, scan flops,
+clock gates, 5% OCV and the specification's uncertainty. The estimate is the
+router's run on the placed database without layer adjustments, and global
+route is the flow's stage with the adjustments of ``flow/global_route.tcl``.
+Densities are cell area over row area.
+
+The runs are these. T1 is ``chert_roi`` and T1b ``chert_roi_compact``,
+both ``make grt`` at ``02601f7``. T1a is the derivative with 1.1's tree
+script less its trunk and no passage blockage, T1c adds a region holding
+each pair's accumulators and bank sums in its channel, T1d one holding the
+accumulators alone, T1e is T1b with a global placement density of 0.70 in
+place of 0.60, and T1f is T1d with each region two rows short on the side
+where T1d's cells could not be legalised. T1a and T1c to T1f ran from
+scratch copies of the scripts.
+
+=======================================  =================  ============  =============  =========  ==================  =========  =========
+figure                                   T1 (1.x)           T1a           T1b            T1c        T1d                 T1e        T1f
+=======================================  =================  ============  =============  =========  ==================  =========  =========
+starting utilization                     52.86%             68.06%        68.06%         68.06%     68.06%              68.06%     68.06%
+table channel density, global placement  33.37%             50.17%        52.49%         not read   not read            not read   not read
+whole-core density, global placement     29.36%             50.16%        50.17%         not read   not read            not read   not read
+placed setup slack, slow                 +0.619 ns          +0.336 ns     +0.252 ns      -2.908 ns  no legal placement  +0.201 ns  -0.180 ns
+placed hold slack, worst corner          -0.398 ns          -0.434 ns     -0.422 ns      -0.445 ns  n/a                 -0.448 ns  -0.410 ns
+estimate overflow, detailed placement    0                  1,924         1,784          14,041     n/a                 1,098      7,753
+global route overflow                    0                  1,113         133            not run    not run             stopped    not run
+setup slack at global route, slow        +0.287 ns          failed        failed         n/a        n/a                 n/a        n/a
+hold slack at global route, slow, fast   +0.239, +0.064 ns  failed        failed         n/a        n/a                 n/a        n/a
+table channel density, global route      35.78%             not read      55.12%         n/a        n/a                 not read   n/a
+router's total wire length               3,237,386 um       3,611,656 um  3,735,453 um   n/a        n/a                 n/a        n/a
+length of the stored routes              2,475,504 um       none          none           n/a        n/a                 not read   n/a
+half-perimeter length, global route      2,241,829 um       not read      2,338,600 um   n/a        n/a                 not read   n/a
+channel congestion, mean and max         24.1%, 73.9%       not read      41.1%, 91.7%   n/a        n/a                 not read   n/a
+congestion beside the macros, mean, max  22.9%, 100%        not read      48.8%, 109.1%  n/a        n/a                 not read   n/a
+=======================================  =================  ============  =============  =========  ==================  =========  =========
+
+3 Congestion of the derivative
+==============================
+
+The derivative's global route fails in the east passages, the 60 um of
+rows between the east end of the table rows and the halo of the
+accumulator column. In 1.x a table row and an end of the column stand side
+by side over 28 um of height. In the derivative, with 340 um less core, they
+do so over 205 um at each end, and every wire between the channel and the
+strips above and below the column (result pins, output buffer halves,
+register port) runs through that stretch. Vertical routing cannot cross a
+macro, and the TopMetal1 via stacks stand in each passage twice.
+
+The placement adds to it. In T1a the placer put 1,124 of bank 0's 1,333
+accumulate-loop cells and 487 of its bank-sum cells in the strip above the
+column, and 862 of bank 3's cells in the strip below it, although both
+macros' pins face the channels. Release 1.1 keeps bank 0's loop in its
+channel (1,284 cells). The derivative's shorter table channel pushes the
+token stages east into the accumulator channels (625 cells in the northern
+one), which leaves the outer banks no room at the placement density. The
+loop's wires then round the macro or cross it, and the congestion report
+of T1a puts 1,039 of its 1,100 overflow markers on cells without free
+tracks over accumulators 0 and 3.
+
+T1b keeps cells out of the passages where a table row and a column end meet
+(``passage_blockage`` in the outline settings) and builds the tree net by
+net (``runs/clock_tree_compact.rst``), which removes 1.1's tree's long
+lift nets. The southern passage then routes, and the 133 of overflow left
+are in the northern passage and over accumulator 0. The bank loops still
+sit beyond their macros (the same counts as T1a). T1c held each pair's
+accumulators and bank sums in its channel with a placement region: the
+placer packed the regions to 0.88 and 0.95, and the repair left a 4.5 ns
+slew on a control net to accumulator 2 (-2.908 ns) and 14,041 of estimated
+overflow. T1d held the accumulators alone, which kept every loop in its
+channel at +0.331 ns after global placement but left three cells that
+detailed placement could not legalise (DPL-0036). T1e raised the placement
+density to 0.70, which left 975 of bank 0's cells in the strip and took the
+estimate to 1,098, but its global route ran three rounds of 30 extra
+iterations without clearing the overflow and was stopped, so its final
+overflow was not reported. T1f legalised T1d's placement (-0.180 ns,
+7,753 of estimated overflow, the channels now packed) and then failed the
+legalisation of the tree stage (DPL-0036).
+
+None of these routes. The next steps are a region for the loops that
+detailed placement can legalise (with room for the cells that other
+groups keep there), and a wider passage by moving the east table column
+west into the 40 um gap between the tables, which moves the north pins.
+
+4 Pictures
+==========
+
+The congestion maps of ``make trial-report`` (routed share of the free
+tracks of each GCell, worse of horizontal and vertical, on a fresh global
+route of the database) are ``runs/trial_congestion_chert_roi.png`` (T1),
+``runs/trial_congestion_compact_t1a.png`` and
+``runs/trial_congestion_compact_t1b.png``. T1a's was made from the failed
+database by a scratch copy of ``flow/trial_report.tcl`` that skipped the
+stored routes, which ``TRIAL_FAILED=1`` now does, and T1b's by ``make
+trial-report CONFIG=chert_roi_compact TRIAL_FAILED=1``. Both outlines share
+one colour scale. The figures of T1a, T1c, T1d and T1e marked "not read"
+were not measured, and their databases are not kept.

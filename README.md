@@ -28,8 +28,14 @@ Release 1.0 is commit `b00139f`, signed off by run RL1 in the same way
 (31 checks passed, `runs/signoff_rl1.txt`, record of run C1 at
 `c98ff88`). Each release stays buildable from its commit (`git checkout`
 the commit, then `make signoff`). The commits after `3bd5257` add run
-records, documents and report scripts (`make release-sums`, `make
-liberty-compare`) and change no stage of the flow.
+records, documents, report scripts (`make release-sums`, `make
+liberty-compare`, `make trial-report`) and the compact derivative's
+configuration (section Compact derivative). The derivative's settings and
+tree stages are switched off for `chert_roi`, and at `02601f7` a rebuild of
+1.1's configuration gave run RL2's netlist, floorplan, placement and tree
+databases byte for byte and a global route with RL2's DEF and routing
+guides (run T1, `runs/floorplan_trial.rst`). Release 2.0, the compact derivative, is
+not made yet.
 
 The flow runs from RTL to GDS and the hand-off views: synthesis, floorplan
 on the outline frozen at RTL freeze, scan, power grid, placement, a clock
@@ -155,6 +161,66 @@ runs E2a to E2d on C2's routed database give its versions, and
 recording run of `44337e7` before the balance, met the setup target but
 failed the own views check at the fast corner (section Closed and open).
 
+## Compact derivative (release 2.0, in progress)
+
+The compact derivative is the same block, RTL, netlist, pins and function
+in a die 22% smaller, 2,450.88 x 1,205.82 um (2,955,320 um2, 68.06%
+starting utilization), for a host with less room (specification, section
+19). It is built with `CONFIG=chert_roi_compact` on any target (`make
+signoff CONFIG=chert_roi_compact`), into `build/chert_roi_compact`, and
+signed off by `signoff/chert_roi_compact.toml`, which includes the locked
+compact limits and holds the outline as a `die_area_um2` goal of 2,950,000
+to 2,960,000 um2. What differs between the outlines stands in
+`flow/outlines/chert_roi.tcl` and `flow/outlines/chert_roi_compact.tcl`:
+core, pin steps, a placement blockage in the east passages, the tree plan
+and the floorplan check's targets. CI runs the early flow and the floorplan
+check of both outlines.
+
+State: the floorplan trial, run T1 at `02601f7` (`runs/floorplan_trial.rst`),
+took both outlines to global route. The derivative does not route yet, so
+no detailed route, sign-off or release run of it has been made, and no
+figure of the table below is a sign-off figure. Its synthesised netlist is
+1.1's (md5 `36a5bcd7`), its floorplan check passes on its own outline (37
+of 37 items, run T1b) and fails against 1.x's targets, and 1.x's passes on
+its own and fails against the derivative's.
+
+| figure | 1.1 (RL2) | 2.0 target | derivative so far | state |
+|---|---|---|---|---|
+| die area | 3,789,109 um2 | 2,950,000 to 2,960,000 um2, 68% +/- 0.5% at 2,450.88 um width | 2,955,320 um2, 68.03% (floorplan check, run T1b) | met at the floorplan |
+| global route overflow | 0 | none before detailed routing | 1,113 (T1a), 133 (T1b) | **open** |
+| placed setup slack, slow, ideal clocks | +0.619 ns | (timing nearly met before routing) | +0.336 ns (T1a), +0.252 ns (T1b) | placed only |
+| table channel density, global placement and global route | 33.4% and 35.8% (run T1) | reported | 52.5% and 55.1% (T1b) | reported |
+| wire length, global route (router's total) | 3.24 m (run T1; 2.48 m of stored routes) | reported | 3.74 m (T1b, a route with overflow) | reported |
+| mean `clk` register latency, slow | 3.513 ns | at most 2.5 ns | 2.648 ns at the tree stage (T1b) | **open**, first attempt |
+| skew of the `clk` registers, slow | 0.437 ns | at most 0.40 ns | 0.973 ns at the tree stage (T1b) | **open** |
+| earliest macro clock pin before the register mean, slow | 0.406 ns | at most 0.5 ns | 0.749 ns at the tree stage (T1b) | **open** |
+| standard-cell power at full load, typical | 48.22 mW | at most 46.87 mW | not measured | open |
+| sign-off power over the full-load span | 98.98 mW | at most 97.6 mW | not measured | open |
+| setup slack, func, slow (sign-off) | +0.525 ns | at least +0.45 ns | not measured | open |
+| hold slack, slow and fast (sign-off) | +0.259 and +0.084 ns | at least +0.05 ns at each | not measured | open |
+| register clock slew, typical | 119.3 ps | at most 150 ps | not measured (worst clock pin 0.481 ns at the slow corner at the tree stage, T1b; RL2 0.188 ns) | open |
+| idle standard-cell power against full load | 5.2% | at most 15% | not measured | open |
+
+The derivative's first global route (T1a, with 1.1's tree script without
+its trunk) ended with 1,113 of overflow in the east passages between the
+table rows and the ends of the accumulator column, and over the end
+macros: the placer put most of the outer banks' accumulate loops (1,124 of
+bank 0's cells, 862 of bank 3's) in the strips beyond their macros, whose
+pins face the channels, and 340 um less height leaves the passages 205 um
+long beside both a table and an accumulator. A blockage in those passages
+and a tree built net by net (T1b) took the overflow to 133, now in the
+northern passage alone. A region holding each pair's logic in its channel
+(T1c) broke placed timing (-2.908 ns) and raised the estimate's overflow,
+regions for the loops alone (T1d, T1f) could not be legalised, and a
+placement density of 0.70 (T1e) did not clear the overflow in three rounds
+of global routing, so none of them was kept. The next tries are a region
+for the loops that leaves room for what else the channels hold, and a
+wider passage, with the east table column moved west into the gap between
+the tables. The tree record is `runs/clock_tree_compact.rst`: the
+builder on every clock net at 300 um between buffers gives 2.58 ns before
+the flow's own stages, which were written for 1.1's balanced tree and
+leave 0.97 ns of skew and the macros up to 0.75 ns early on this one.
+
 ## Closed and open
 
 Closed: the specification, interface specification and integration
@@ -168,6 +234,21 @@ for an RTL change.
 
 Open and known weaknesses:
 
+- Release 2.0, the compact derivative, is not made. Its global route
+  still ends with overflow (133 in run T1b, in the northern east passage
+  and over accumulator 0), so it has had no detailed route, sign-off,
+  views, power split or release run. Its tree misses the latency (2.648
+  ns against 2.5 ns at the tree stage), skew (0.973 against 0.40 ns) and
+  early-macro (0.749 against 0.5 ns) targets in its first attempt, and
+  leaves a clock pin at 0.481 ns of slew at the slow corner that was not
+  looked up (`runs/floorplan_trial.rst`, `runs/clock_tree_compact.rst`).
+- The derivative's views check compares its clock latencies with a table in
+  its part of the integration notes (section 13.6), which only a routed
+  run can fill; until then `make check-views CONFIG=chert_roi_compact` and
+  the sign-off's faults check of the derivative fail.
+- The derivative's wire length is not shorter so far: the router's total
+  is 3.74 m in run T1b against 3.24 m in 1.1's outline, and the
+  half-perimeter length at global placement 2.06 m against 1.97 m.
 - Release 1.1 misses its two power targets: standard cells at full load
   48.22 mW against at most 46.87 mW (7.4% under 1.0's 52.08 mW, not the
   10% asked for) and the sign-off's power 98.98 mW against at most
@@ -257,8 +338,10 @@ bash .ci/run
 ```
 
 runs the CI checks: the model checks, `signoff` on lock, design, bench,
-coverage and mutants, the flow through scan stitching, `signoff --early` on
-the placed database and the floorplan check. `make signoff` rebuilds the
+coverage and mutants, and for each outline (`chert_roi` and
+`chert_roi_compact`) the flow through scan stitching, `signoff --early` on
+the placed database and the floorplan check; about 19 minutes on four
+threads a stage (1,122 s at `02601f7`). `make signoff` rebuilds the
 block from a clean checkout to GDS and the hand-off views (`make views`),
 then runs the whole sign-off and the own checks, in about three hours with
 an empty build folder (run RL2: flow 2 h 05 min, sign-off 61 min, own

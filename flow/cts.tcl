@@ -225,6 +225,41 @@ proc mean_xy {pins} {
 # Built from the clock ports, the builder balances each gated tree against
 # the slowest with chains of delay buffers. Given every clock net to build
 # on its own, it adds only the few that balance the sinks of each net.
+# Strip roots
+# A gate whose registers lie in the strips both above and below the column
+# gets a buffer in each strip, and the builder works from those, so that
+# neither half waits for a tree that spans the column.
+set strip_nets {}
+if {[tree_stage strip_split]} {
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+      continue
+    }
+    set groups [dict create]
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$pin isOutputSignal]} {
+        dict lappend groups [pin_band $pin] $pin
+      }
+    }
+    set strips [lsearch -all -inline -exact [dict keys $groups] 0]
+    lappend strips {*}[lsearch -all -inline -exact [dict keys $groups] [expr {[llength $bank_boxes]}]]
+    if {[llength $strips] < 2} {
+      continue
+    }
+    foreach band $strips {
+      set pins [dict get $groups $band]
+      lassign [mean_xy $pins] x y
+      set name strip_root_[llength $strip_nets]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin [$inst findITerm GCLK]]] \
+        -load_pins [lmap pin $pins {sta_pin $pin}] -location [into_band $x $y $band] \
+        -buffer_name $name -net_name ${name}_net
+      lappend strip_nets [[lindex $pins 0] getNet]
+    }
+  }
+  detailed_placement
+  puts "strip roots: [llength $strip_nets] buffers"
+}
+
 set builder_nets {}
 if {$tree_clock_nets eq "all"} {
   set names [list clk reg_clk]
@@ -233,6 +268,7 @@ if {$tree_clock_nets eq "all"} {
       lappend names [[[$inst findITerm GCLK] getNet] getName]
     }
   }
+  lappend names {*}[lmap net $strip_nets {$net getName}]
   set builder_nets [list -clk_nets [join $names " "]]
 }
 clock_tree_synthesis {*}$builder_nets \
@@ -1014,6 +1050,37 @@ while {1} {
   }
 }
 puts "buffers without loads removed: [llength $unloaded]"
+
+# Late macro clocks
+# A macro clocked more than 0.40 ns before the register mean gets delay
+# buffers ahead of its clock pins, one for each 0.135 ns of the excess.
+set macro_delay_count 0
+if {[tree_stage macro_delay]} {
+  estimate_parasitics -placement
+  set flop_mean [mean [lmap pin $flop_pins {late_arrival $pin}]]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pins {}
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getName] in {A_CLK B_CLK} && [$pin getNet] ne "NULL"} {
+        lappend pins $pin
+      }
+    }
+    set lead [expr {$flop_mean - [tcl::mathfunc::min {*}[lmap pin $pins {late_arrival $pin}]]}]
+    set count [expr {int(round(($lead - 0.40) / 0.135))}]
+    lassign [mean_xy $pins] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sta_pin [lindex $pins 0]]] \
+        -load_pins [lmap pin $pins {sta_pin $pin}] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_delay_$macro_delay_count -net_name macro_delay_net
+      incr macro_delay_count
+    }
+  }
+  detailed_placement
+  puts "late macro clocks: $macro_delay_count delay buffers"
+}
 
 # ============================================================================
 # Common trunk

@@ -83,12 +83,40 @@ gates, each driving 136 registers in both strips across the column, stay
 about 0.8 ns late, and the macros are clocked up to 0.79 ns early, past the
 0.5 ns rule, because the macro stage can only make a macro earlier.
 
-3 State
+3 Strip roots and late macro clocks
+===================================
+
+Two stages were added for the derivative. Strip roots give a gate whose
+registers lie in both strips (the output buffer's head and spare gates)
+one buffer in each strip before the builder runs, and the builder works
+from those. Late macro clocks put one ``sg13g2_buf_4`` ahead of a macro's
+clock pins for each 0.135 ns by which the macro leads the register mean by
+more than 0.40 ns. CT6 is CT5 with both, on the placement of run T1b; the
+table below sets it beside T1b's own tree stage (CT5's plan).
+
+=====  =====  =====  =====  =====  ===========  ===========  =========
+try    mean   min    max    skew   macro lead   slew (slow)  setup
+=====  =====  =====  =====  =====  ===========  ===========  =========
+T1b    2.648  2.370  3.342  0.973  0.500-0.749  0.481 ns     +0.744 ns
+CT6    2.644  2.365  3.156  0.791  0.267-0.407  0.315 ns     +0.763 ns
+=====  =====  =====  =====  =====  ===========  ===========  =========
+
+The macros now meet the 0.5 ns rule (15 delay buffers) and the worst clock
+slew fell to 0.315 ns. The output buffer gates stay late (3.18 and
+3.22 ns), as do the control address and read gates (3.16 and 3.14 ns) and
+bank 3's sum gate (3.03 ns), so the lateness comes from the path to the
+gates, not from the span of their trees. The lift stage finds no net above
+any late gate with room for another load, since the builder fills every
+net to eight loads, and so lifts none of them. Hold at the tree stage is
++0.014 ns at the slow corner before the routed repair.
+
+4 State
 =======
 
 The derivative's tree plan at ``02601f7`` is CT5's: the builder on every
 clock net at 300 um with the leaf, gate-output, lift, balance and macro
-stages. On the placement of run T1b it gives a mean of 2.648 ns (2.370 to
+stages. The commit after ``ce887ea`` adds the strip roots and late macro
+clocks (CT6); the rest of this section describes CT5 on T1b. On the placement of run T1b it gives a mean of 2.648 ns (2.370 to
 3.342 ns, skew 0.973 ns), the macros 0.500 to 0.749 ns before the register
 mean and a worst clock pin slew of 0.481 ns at the slow corner (RL2:
 0.188 ns), whose pin was not looked up. It misses the latency target by

@@ -36,7 +36,7 @@ set tree_clock_nets       all
 set tree_buffer_distance  300
 set tree_cluster_diameter 100
 # Custom stages of flow/cts.tcl that run, in their fixed order
-set tree_stages {leaf_resize gate_outputs lifts balance macro_clocks}
+set tree_stages {strip_split leaf_resize gate_outputs lifts balance macro_clocks macro_delay}
 
 # Floorplan check targets: 68% +/- 0.5% at 2,450.88 um width, a die area of
 # 2,950,000 to 2,960,000 um2 (about 2.03:1)

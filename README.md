@@ -191,14 +191,14 @@ its own and fails against the derivative's.
 | placed setup slack, slow, ideal clocks | +0.619 ns | (timing nearly met before routing) | +0.336 ns (T1a), +0.252 ns (T1b) | placed only |
 | table channel density, global placement and global route | 33.4% and 35.8% (run T1) | reported | 52.5% and 55.1% (T1b) | reported |
 | wire length, global route (router's total) | 3.24 m (run T1; 2.48 m of stored routes) | reported | 3.74 m (T1b, a route with overflow) | reported |
-| mean `clk` register latency, slow | 3.513 ns | at most 2.5 ns | 2.648 ns at the tree stage (T1b) | **open**, first attempt |
-| skew of the `clk` registers, slow | 0.437 ns | at most 0.40 ns | 0.973 ns at the tree stage (T1b) | **open** |
-| earliest macro clock pin before the register mean, slow | 0.406 ns | at most 0.5 ns | 0.749 ns at the tree stage (T1b) | **open** |
+| mean `clk` register latency, slow | 3.513 ns | at most 2.5 ns | 2.648 ns (T1b), 2.644 ns (CT6), at the tree stage | **open**, two attempts |
+| skew of the `clk` registers, slow | 0.437 ns | at most 0.40 ns | 0.973 ns (T1b), 0.791 ns (CT6), at the tree stage | **open** |
+| earliest macro clock pin before the register mean, slow | 0.406 ns | at most 0.5 ns | 0.749 ns (T1b), 0.407 ns (CT6), at the tree stage | met at the tree stage (CT6) only |
 | standard-cell power at full load, typical | 48.22 mW | at most 46.87 mW | not measured | open |
 | sign-off power over the full-load span | 98.98 mW | at most 97.6 mW | not measured | open |
 | setup slack, func, slow (sign-off) | +0.525 ns | at least +0.45 ns | not measured | open |
 | hold slack, slow and fast (sign-off) | +0.259 and +0.084 ns | at least +0.05 ns at each | not measured | open |
-| register clock slew, typical | 119.3 ps | at most 150 ps | not measured (worst clock pin 0.481 ns at the slow corner at the tree stage, T1b; RL2 0.188 ns) | open |
+| register clock slew, typical | 119.3 ps | at most 150 ps | not measured (worst clock pin at the slow corner at the tree stage 0.481 ns in T1b, 0.315 ns in CT6; RL2 0.188 ns) | open |
 | idle standard-cell power against full load | 5.2% | at most 15% | not measured | open |
 
 The derivative's first global route (T1a, with 1.1's tree script without
@@ -219,7 +219,12 @@ wider passage, with the east table column moved west into the gap between
 the tables. The tree record is `runs/clock_tree_compact.rst`: the
 builder on every clock net at 300 um between buffers gives 2.58 ns before
 the flow's own stages, which were written for 1.1's balanced tree and
-leave 0.97 ns of skew and the macros up to 0.75 ns early on this one.
+leave 0.97 ns of skew and the macros up to 0.75 ns early on this one (T1b).
+Two stages added for the derivative, a buffer in each strip for the output
+buffer's gates and delay buffers ahead of early macros (CT6, now the
+derivative's tree plan), bring the macros to 0.41 ns and the skew to
+0.79 ns; the output buffer, control and bank 3 sum gates stay about
+0.5 ns late.
 
 ## Closed and open
 
@@ -237,11 +242,12 @@ Open and known weaknesses:
 - Release 2.0, the compact derivative, is not made. Its global route
   still ends with overflow (133 in run T1b, in the northern east passage
   and over accumulator 0), so it has had no detailed route, sign-off,
-  views, power split or release run. Its tree misses the latency (2.648
-  ns against 2.5 ns at the tree stage), skew (0.973 against 0.40 ns) and
-  early-macro (0.749 against 0.5 ns) targets in its first attempt, and
-  leaves a clock pin at 0.481 ns of slew at the slow corner that was not
-  looked up (`runs/floorplan_trial.rst`, `runs/clock_tree_compact.rst`).
+  views, power split or release run. Its tree, in two attempts at the
+  tree stage (T1b, CT6), misses the latency (2.644 ns against 2.5 ns) and
+  skew (0.791 against 0.40 ns) targets; the output buffer, control and
+  bank 3 sum gates stay about 0.5 ns late, and the worst clock pin slew at
+  the slow corner (0.315 ns) was not looked up
+  (`runs/floorplan_trial.rst`, `runs/clock_tree_compact.rst`).
 - The derivative's views check compares its clock latencies with a table in
   its part of the integration notes (section 13.6), which only a routed
   run can fill; until then `make check-views CONFIG=chert_roi_compact` and

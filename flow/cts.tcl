@@ -1068,14 +1068,21 @@ if {[tree_stage macro_delay]} {
         lappend pins $pin
       }
     }
-    set lead [expr {$flop_mean - [tcl::mathfunc::min {*}[lmap pin $pins {late_arrival $pin}]]}]
-    set count [expr {int(round(($lead - 0.40) / 0.135))}]
-    lassign [mean_xy $pins] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sta_pin [lindex $pins 0]]] \
-        -load_pins [lmap pin $pins {sta_pin $pin}] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name macro_delay_$macro_delay_count -net_name macro_delay_net
-      incr macro_delay_count
+    # The two clock pins of a macro can hang on different nets
+    set groups [dict create]
+    foreach pin $pins {
+      dict lappend groups [[$pin getNet] getName] $pin
+    }
+    dict for {name group} $groups {
+      set lead [expr {$flop_mean - [tcl::mathfunc::min {*}[lmap pin $group {late_arrival $pin}]]}]
+      set count [expr {int(round(($lead - 0.40) / 0.135))}]
+      lassign [mean_xy $group] x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [sta_pin [lindex $group 0]]] \
+          -load_pins [lmap pin $group {sta_pin $pin}] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name macro_delay_$macro_delay_count -net_name macro_delay_net
+        incr macro_delay_count
+      }
     }
   }
   detailed_placement

@@ -33,19 +33,19 @@ x = 815.52 um on the north edge to the east end of the core.
 
 The probes are listed below. Latencies are in ns.
 
-=====  ==============  ========  ========  =====  =====  =====  =====  =====  ======
-probe  clock nets      distance  diameter  mean   min    p10    p50    p90    max
-=====  ==============  ========  ========  =====  =====  =====  =====  =====  ======
-TB1    ports           200 um    60 um     3.202  2.906  3.041  3.170  3.368  3.618
-TB2    ports, derate 0 200 um    60 um     3.202  2.906  3.041  3.170  3.368  3.618
-TB3    ports, no ins.  200 um    60 um     3.401  1.524  2.743  3.610  3.964  4.253
-TB4    every net       200 um    60 um     2.879  1.730  2.602  2.898  3.126  3.625
-TB5    every net       250 um    100 um    2.831  1.721  2.591  2.842  3.101  3.591
-TB6    every net       300 um    100 um    2.575  1.670  2.365  2.520  2.978  3.217
-TB7    every net       300 um    150 um    2.575  1.670  2.365  2.521  2.978  3.217
-TB8    every net       400 um    60 um     2.660  1.674  2.454  2.656  3.094  3.324
-TB9    every net       400 um    100 um    2.660  1.674  2.454  2.656  3.094  3.316
-=====  ==============  ========  ========  =====  =====  =====  =====  =====  ======
+=====  ===============  ========  ========  =====  =====  =====  =====  =====  ======
+probe  clock nets       distance  diameter  mean   min    p10    p50    p90    max
+=====  ===============  ========  ========  =====  =====  =====  =====  =====  ======
+TB1    ports            200 um    60 um     3.202  2.906  3.041  3.170  3.368  3.618
+TB2    ports, derate 0  200 um    60 um     3.202  2.906  3.041  3.170  3.368  3.618
+TB3    ports, no ins.   200 um    60 um     3.401  1.524  2.743  3.610  3.964  4.253
+TB4    every net        200 um    60 um     2.879  1.730  2.602  2.898  3.126  3.625
+TB5    every net        250 um    100 um    2.831  1.721  2.591  2.842  3.101  3.591
+TB6    every net        300 um    100 um    2.575  1.670  2.365  2.520  2.978  3.217
+TB7    every net        300 um    150 um    2.575  1.670  2.365  2.521  2.978  3.217
+TB8    every net        400 um    60 um     2.660  1.674  2.454  2.656  3.094  3.324
+TB9    every net        400 um    100 um    2.660  1.674  2.454  2.656  3.094  3.316
+=====  ===============  ========  ========  =====  =====  =====  =====  =====  ======
 
 The cluster diameter does not matter above 100 um, and 300 um between
 buffers gives the shallowest tree. Building every net on its own is worth
@@ -63,7 +63,7 @@ the earliest and latest macro clock pin before the register mean.
 
 =====  ============  ====================================  =====  =====  =====  =====  ===========  ======  =========
 try    builder       stages                                mean   min    max    skew   macro lead   slew    delay
-                                                                                                     (slow)  buffers
+                                                                                                    (slow)  buffers
 =====  ============  ====================================  =====  =====  =====  =====  ===========  ======  =========
 CT1    ports, 200    1.1's without the trunk               3.108  1.517  3.925  2.408  0.26-0.36    0.373   553
 CT2    every, 300    leaves, gates, lifts, balance,        2.895  2.241  3.360  1.120  0.75-1.03    0.369   3,934
@@ -99,7 +99,14 @@ try    mean   min    max    skew   macro lead   slew (slow)  setup
 =====  =====  =====  =====  =====  ===========  ===========  =========
 T1b    2.648  2.370  3.342  0.973  0.500-0.749  0.481 ns     +0.744 ns
 CT6    2.644  2.365  3.156  0.791  0.267-0.407  0.315 ns     +0.763 ns
+CT7    2.566  2.325  2.941  0.616  0.278-0.367  0.450 ns     +0.125 ns
 =====  =====  =====  =====  =====  ===========  ===========  =========
+
+CT7 is CT6's plan on the placement of run T1h (a 20 um gap between the
+tables and a placement density of 0.70, ``runs/floorplan_trial.rst``),
+with the late macro stage corrected to treat the two clock pins of a macro
+apart where they hang on different nets, which stopped the first try on
+that placement (ODB-1200); CT6 repeats exactly with the correction.
 
 The macros now meet the 0.5 ns rule (15 delay buffers) and the worst clock
 slew fell to 0.315 ns. The output buffer gates stay late (3.18 and

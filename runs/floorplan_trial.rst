@@ -26,8 +26,10 @@ route database differs from RL2's in bytes (29cbb348 against 56868d1d),
 while the DEF and the routing guides written from the two are the same
 and the stage's slacks and log agree but for run times. An earlier pass
 through global route, with the tree script before its stages became
-settings, gave RL2's ``5_1_grt.odb`` byte for byte. The derivative's
-settings and stages therefore reach nothing of 1.1 up to global route.
+settings, gave RL2's ``5_1_grt.odb`` byte for byte, and after the
+derivative's two further tree stages (``531cf3f``) 1.1's tree stage gave
+RL2's ``4_cts.odb`` again. The derivative's settings and stages therefore
+reach nothing of 1.1 up to global route.
 
 2 Side by side
 ==============
@@ -45,28 +47,32 @@ script less its trunk and no passage blockage, T1c adds a region holding
 each pair's accumulators and bank sums in its channel, T1d one holding the
 accumulators alone, T1e is T1b with a global placement density of 0.70 in
 place of 0.60, and T1f is T1d with each region two rows short on the side
-where T1d's cells could not be legalised. T1a and T1c to T1f ran from
-scratch copies of the scripts.
+where T1d's cells could not be legalised. T1g is T1b with the gap between
+the tables cut from 40 to 20 um, which moves the east tables 20 um west and
+widens the rows of each east passage from 60 to 80 um (the north pins,
+centred on the gap, move 30 um west), and T1h is T1g with the placement
+density of T1e. T1a and T1c to T1h ran from scratch copies of the
+scripts.
 
-=======================================  =================  ============  =============  =========  ==================  =========  =========
-figure                                   T1 (1.x)           T1a           T1b            T1c        T1d                 T1e        T1f
-=======================================  =================  ============  =============  =========  ==================  =========  =========
-starting utilization                     52.86%             68.06%        68.06%         68.06%     68.06%              68.06%     68.06%
-table channel density, global placement  33.37%             50.17%        52.49%         not read   not read            not read   not read
-whole-core density, global placement     29.36%             50.16%        50.17%         not read   not read            not read   not read
-placed setup slack, slow                 +0.619 ns          +0.336 ns     +0.252 ns      -2.908 ns  no legal placement  +0.201 ns  -0.180 ns
-placed hold slack, worst corner          -0.398 ns          -0.434 ns     -0.422 ns      -0.445 ns  n/a                 -0.448 ns  -0.410 ns
-estimate overflow, detailed placement    0                  1,924         1,784          14,041     n/a                 1,098      7,753
-global route overflow                    0                  1,113         133            not run    not run             stopped    not run
-setup slack at global route, slow        +0.287 ns          failed        failed         n/a        n/a                 n/a        n/a
-hold slack at global route, slow, fast   +0.239, +0.064 ns  failed        failed         n/a        n/a                 n/a        n/a
-table channel density, global route      35.78%             not read      55.12%         n/a        n/a                 not read   n/a
-router's total wire length               3,237,386 um       3,611,656 um  3,735,453 um   n/a        n/a                 n/a        n/a
-length of the stored routes              2,475,504 um       none          none           n/a        n/a                 not read   n/a
-half-perimeter length, global route      2,241,829 um       not read      2,338,600 um   n/a        n/a                 not read   n/a
-channel congestion, mean and max         24.1%, 73.9%       not read      41.1%, 91.7%   n/a        n/a                 not read   n/a
-congestion beside the macros, mean, max  22.9%, 100%        not read      48.8%, 109.1%  n/a        n/a                 not read   n/a
-=======================================  =================  ============  =============  =========  ==================  =========  =========
+=======================================  =================  ============  =============  =========  ==================  =========  =========  =========  =========
+figure                                   T1 (1.x)           T1a           T1b            T1c        T1d                 T1e        T1f        T1g        T1h
+=======================================  =================  ============  =============  =========  ==================  =========  =========  =========  =========
+starting utilization                     52.86%             68.06%        68.06%         68.06%     68.06%              68.06%     68.06%     68.06%     68.06%
+table channel density, global placement  33.37%             50.17%        52.49%         not read   not read            not read   not read   not read   not read
+whole-core density, global placement     29.36%             50.16%        50.17%         not read   not read            not read   not read   not read   not read
+placed setup slack, slow                 +0.619 ns          +0.336 ns     +0.252 ns      -2.908 ns  no legal placement  +0.201 ns  -0.180 ns  +0.462 ns  +0.303 ns
+placed hold slack, worst corner          -0.398 ns          -0.434 ns     -0.422 ns      -0.445 ns  n/a                 -0.448 ns  -0.410 ns  -0.426 ns  -0.440 ns
+estimate overflow, detailed placement    0                  1,924         1,784          14,041     n/a                 1,098      7,753      580        1,291
+global route overflow                    0                  1,113         133            not run    not run             stopped    not run    stopped    stopped
+setup slack at global route, slow        +0.287 ns          failed        failed         n/a        n/a                 n/a        n/a        n/a        n/a
+hold slack at global route, slow, fast   +0.239, +0.064 ns  failed        failed         n/a        n/a                 n/a        n/a        n/a        n/a
+table channel density, global route      35.78%             not read      55.12%         n/a        n/a                 not read   n/a        n/a        n/a
+router's total wire length               3,237,386 um       3,611,656 um  3,735,453 um   n/a        n/a                 n/a        n/a        n/a        n/a
+length of the stored routes              2,475,504 um       none          none           n/a        n/a                 not read   n/a        n/a        n/a
+half-perimeter length, global route      2,241,829 um       not read      2,338,600 um   n/a        n/a                 not read   n/a        n/a        n/a
+channel congestion, mean and max         24.1%, 73.9%       not read      41.1%, 91.7%   n/a        n/a                 not read   n/a        n/a        n/a
+congestion beside the macros, mean, max  22.9%, 100%        not read      48.8%, 109.1%  n/a        n/a                 not read   n/a        n/a        n/a
+=======================================  =================  ============  =============  =========  ==================  =========  =========  =========  =========
 
 3 Congestion of the derivative
 ==============================
@@ -110,10 +116,21 @@ overflow was not reported. T1f legalised T1d's placement (-0.180 ns,
 7,753 of estimated overflow, the channels now packed) and then failed the
 legalisation of the tree stage (DPL-0036).
 
-None of these routes. The next steps are a region for the loops that
-detailed placement can legalise (with room for the cells that other
-groups keep there), and a wider passage by moving the east table column
-west into the 40 um gap between the tables, which moves the north pins.
+The wider passage of T1g cut the estimate at detailed placement to 580
+and raised placed setup to +0.462 ns, the best of the trial, and its
+floorplan check passed 37 of 37 items. Its global route ran four rounds of
+extra iterations, each after the router dropped the non-default rule of
+one more clock net, and was stopped, as was a fresh route of its tree database with
+congestion allowed. T1h, T1g at a density of 0.70, placed at +0.303 ns with
+an estimate of 1,291, and its global route was stopped in its third round.
+On T1h's placement the derivative's tree plan gave its best tree so far
+(CT7 in ``runs/clock_tree_compact.rst``).
+
+None of these routes yet. The wider passage is the change with the clearest
+gain, and the next steps build on it: the table gap and the north pins'
+place as outline settings, and a region for the loops that detailed
+placement can legalise, with room for the cells that other groups keep in
+the channels.
 
 4 Pictures
 ==========

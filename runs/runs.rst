@@ -73,12 +73,15 @@ T1c     scratch   detailed place    -2.908    -74.719   -0.445     14,041    n/a
 T1d     scratch   global place      +0.331    0         n/a        n/a       n/a    not kept     floorplan_trial.rst
 T1e     scratch   global route      n/a       n/a       n/a        stopped   n/a    not kept     floorplan_trial.rst
 T1f     scratch   detailed place    -0.180    -0.240    -0.410     7,753     n/a    not kept     floorplan_trial.rst
+T1g     scratch   global route      n/a       n/a       n/a        stopped   n/a    not kept     floorplan_trial.rst
+T1h     scratch   global route      n/a       n/a       n/a        stopped   n/a    not kept     floorplan_trial.rst
 CT1     scratch   clock tree        +0.239    0         +0.037     n/a       n/a    not kept     clock_tree_compact.rst
 CT2     scratch   clock tree        +0.838    0         +0.042     n/a       n/a    not kept     clock_tree_compact.rst
 CT3     scratch   clock tree        +0.160    0         +0.046     n/a       n/a    not kept     clock_tree_compact.rst
 CT4     scratch   clock tree        +0.254    0         +0.029     n/a       n/a    not kept     clock_tree_compact.rst
 CT5     scratch   clock tree        +0.769    0         +0.044     n/a       n/a    not kept     clock_tree_compact.rst
 CT6     scratch   clock tree        +0.763    0         +0.014     n/a       n/a    not kept     clock_tree_compact.rst
+CT7     scratch   clock tree        +0.125    0         +0.045     n/a       n/a    not kept     clock_tree_compact.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -101,9 +104,10 @@ run of release 1.1, made like RL1 at the commit that holds C5's record; it
 repeats C5's products. T1 and T1b are the floorplan trial of the compact
 derivative, ``make grt`` of each configuration at one commit; T1a and T1c
 to T1e try the derivative's placement from scratch copies of the scripts,
-and CT1 to CT5 its clock tree on T1a's placed database, CT6 on T1b's. The derivative's
+and CT1 to CT5 its clock tree on T1a's placed database, CT6 on T1b's and CT7 on T1h's. The derivative's
 global routes ended with overflow, so their slacks were not reported; T1e's
-was stopped, T1d's detailed placement and T1f's tree stage failed, and the
+was stopped, as were T1g's and T1h's, T1d's detailed placement and T1f's
+tree stage failed, and the
 overflow of T1c and T1f is the estimate at detailed placement. Hold at the clock tree stage is before the
 routed repair.
 From B1 on, WNS and hold are after the clock tree

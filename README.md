@@ -213,10 +213,14 @@ northern passage alone. A region holding each pair's logic in its channel
 (T1c) broke placed timing (-2.908 ns) and raised the estimate's overflow,
 regions for the loops alone (T1d, T1f) could not be legalised, and a
 placement density of 0.70 (T1e) did not clear the overflow in three rounds
-of global routing, so none of them was kept. The next tries are a region
-for the loops that leaves room for what else the channels hold, and a
-wider passage, with the east table column moved west into the gap between
-the tables. The tree record is `runs/clock_tree_compact.rst`: the
+of global routing, so none of them was kept. Cutting the gap between the
+tables from 40 to 20 um widens each east passage from 60 to 80 um of rows
+(T1g): the estimate at detailed placement fell to 580 and placed setup
+rose to +0.462 ns, but its global route, like T1h's (T1g at a density of
+0.70, on which the tree reached 2.566 ns, CT7), was stopped unconverged.
+The next tries build on the wider passage: the table gap and the north
+pins' place as outline settings, and a region for the loops that leaves
+room for what else the channels hold. The tree record is `runs/clock_tree_compact.rst`: the
 builder on every clock net at 300 um between buffers gives 2.58 ns before
 the flow's own stages, which were written for 1.1's balanced tree and
 leave 0.97 ns of skew and the macros up to 0.75 ns early on this one (T1b).

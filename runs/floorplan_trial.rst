@@ -126,11 +126,16 @@ an estimate of 1,291, and its global route was stopped in its third round.
 On T1h's placement the derivative's tree plan gave its best tree so far
 (CT7 in ``runs/clock_tree_compact.rst``).
 
+In T1g's estimate the passages are clear, and 532 of the 580 markers lie
+on cells without free tracks over accumulators 3 and 0, where the outer
+banks' loops still stand beyond their macros (1,090 of bank 0's cells in
+the northern strip, 889 of bank 3's in the southern one).
+
 None of these routes yet. The wider passage is the change with the clearest
 gain, and the next steps build on it: the table gap and the north pins'
 place as outline settings, and a region for the loops that detailed
 placement can legalise, with room for the cells that other groups keep in
-the channels.
+the channels, for the outer banks at least.
 
 4 Pictures
 ==========
@@ -143,5 +148,5 @@ route of the database) are ``runs/trial_congestion_chert_roi.png`` (T1),
 database by a scratch copy of ``flow/trial_report.tcl`` that skipped the
 stored routes, which ``TRIAL_FAILED=1`` now does, and T1b's by ``make
 trial-report CONFIG=chert_roi_compact TRIAL_FAILED=1``. Both outlines share
-one colour scale. The figures of T1a, T1c, T1d and T1e marked "not read"
+one colour scale. The figures of T1a and T1c to T1h marked "not read"
 were not measured, and their databases are not kept.

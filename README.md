@@ -209,7 +209,7 @@ bank 0's cells, 862 of bank 3's) in the strips beyond their macros, whose
 pins face the channels, and 340 um less height leaves the passages 205 um
 long beside both a table and an accumulator. A blockage in those passages
 and a tree built net by net (T1b) took the overflow to 133, now in the
-northern passage alone. A region holding each pair's logic in its channel
+northern passage and over accumulator 0. A region holding each pair's logic in its channel
 (T1c) broke placed timing (-2.908 ns) and raised the estimate's overflow,
 regions for the loops alone (T1d, T1f) could not be legalised, and a
 placement density of 0.70 (T1e) did not clear the overflow in three rounds
@@ -220,8 +220,9 @@ rose to +0.462 ns, but its global route, like T1h's (T1g at a density of
 0.70, on which the tree reached 2.566 ns, CT7), was stopped unconverged.
 The next tries build on the wider passage: the table gap and the north
 pins' place as outline settings, and a region for the loops that leaves
-room for what else the channels hold. The tree record is `runs/clock_tree_compact.rst`: the
-builder on every clock net at 300 um between buffers gives 2.58 ns before
+room for what else the channels hold.
+
+The tree record is `runs/clock_tree_compact.rst`: the builder on every clock net at 300 um between buffers gives 2.58 ns before
 the flow's own stages, which were written for 1.1's balanced tree and
 leave 0.97 ns of skew and the macros up to 0.75 ns early on this one (T1b).
 Two stages added for the derivative, a buffer in each strip for the output

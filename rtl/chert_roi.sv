@@ -144,6 +144,10 @@ module chert_roi
   logic        accept_allowed;
   logic [1:0]  tail_beats;
   logic        head_counted;
+  logic        next_valid;
+  logic        next_sof;
+  logic        next_eol;
+  logic        next_tail;
   logic        head_pop;
   logic        head_valid;
   logic [63:0] head_data;
@@ -162,11 +166,15 @@ module chert_roi
     .accept_allowed (accept_allowed),
     .tail_beats     (tail_beats),
     .head_counted   (head_counted),
+    .next_tail      (next_tail),
     .pop            (head_pop),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_sof       (head_sof),
-    .head_eol       (head_eol)
+    .head_eol       (head_eol),
+    .next_valid     (next_valid),
+    .next_sof       (next_sof),
+    .next_eol       (next_eol)
   );
 
   // ==========================================================================
@@ -210,6 +218,10 @@ module chert_roi
     .accept_allowed (accept_allowed),
     .tail_beats     (tail_beats),
     .head_counted   (head_counted),
+    .next_valid     (next_valid),
+    .next_sof       (next_sof),
+    .next_eol       (next_eol),
+    .next_tail      (next_tail),
     .arm_request    (arm_request),
     .arm_x0         (arm_x0),
     .arm_width      (arm_width),

@@ -14,11 +14,15 @@ module chert_roi_input_buffer (
   input  logic        accept_allowed,
   input  logic [1:0]  tail_beats,
   input  logic        head_counted,
+  input  logic        next_tail,
   input  logic        pop,
   output logic        head_valid,
   output logic [63:0] head_data,
   output logic        head_sof,
-  output logic        head_eol
+  output logic        head_eol,
+  output logic        next_valid,
+  output logic        next_sof,
+  output logic        next_eol
 );
 
   // ==========================================================================
@@ -62,7 +66,7 @@ module chert_roi_input_buffer (
         read_pointer <= ~read_pointer;
       end
 
-      pix_ready <= accept_allowed & ~tail_held & (count_worst <= 2'd1);
+      pix_ready <= accept_allowed & ~tail_held & ~next_tail & (count_worst <= 2'd1);
     end
   end
 
@@ -94,5 +98,34 @@ module chert_roi_input_buffer (
   assign head_data = entry[read_pointer][63:0];
   assign head_sof  = entry[read_pointer][64];
   assign head_eol  = entry[read_pointer][65];
+
+  // ==========================================================================
+  // Next uncounted beat
+  // ==========================================================================
+
+  // The first beat whose place in its image the window stage has not yet
+  // counted, once this cycle's pop is done. Where pix_ready can rise at the
+  // next edge, that is the beat on the port while pix_ready is high, or else
+  // the one buffered beat that stays. The window stage tells from its flags
+  // whether it ends a drained image (next_tail), since an early pix_eol or a
+  // window of one beat ends an image that no counter foresees. Only
+  // pix_valid, pix_sof and pix_eol reach the pix_ready flop this way.
+  logic [1:0]  remaining;
+  logic [65:0] staying;
+
+  assign remaining = count - {1'b0, pop};
+  assign staying   = entry[read_pointer ^ pop];
+
+  always_comb begin
+    if (pix_ready) begin
+      next_valid = pix_valid;
+      next_sof   = pix_sof;
+      next_eol   = pix_eol;
+    end else begin
+      next_valid = (remaining == 2'd1) & ~head_counted;
+      next_sof   = staying[64];
+      next_eol   = staying[65];
+    end
+  end
 
 endmodule

@@ -19,6 +19,10 @@ module chert_roi_window
   output logic        accept_allowed,
   output logic [1:0]  tail_beats,
   output logic        head_counted,
+  input  logic        next_valid,
+  input  logic        next_sof,
+  input  logic        next_eol,
+  output logic        next_tail,
 
   // Arm and abort from control
   input  logic        arm_request,
@@ -342,6 +346,50 @@ module chert_roi_window
   end
 
   assign head_counted = (part_next_count != 2'd0);
+
+  // The next uncounted beat (input buffer) is placed from the counters as
+  // they stand after this cycle: in the current image while it runs, else
+  // as the first beat of the image that is armed next, which only a beat
+  // with pix_sof starts. Where that beat ends an image with drain, by its
+  // pix_eol or by the window's width, the port closes behind it, so that no
+  // beat of the following image is accepted ahead of the drain.
+  logic ahead_current;
+  logic ahead_valid;
+  logic ahead_running;
+  arm_t ahead;
+  logic ahead_tail_sof;
+  logic ahead_tail_within;
+
+  assign ahead_current = (state_next == IMAGE_RUNNING) | (state_next == IMAGE_ARMED);
+  assign ahead_running = (state_next == IMAGE_RUNNING);
+  assign ahead_valid   = ahead_current | queued_valid | arm_request;
+
+  always_comb begin
+    if (ahead_current) begin
+      ahead = current;
+    end else if (arm_request & (state_next != IMAGE_IDLE)) begin
+      ahead = requested_arm;
+    end else if (queued_valid) begin
+      ahead = queued_arm;
+    end else begin
+      ahead = requested_arm;
+    end
+  end
+
+  // A beat with pix_sof is beat 0 of line 0, any other continues the
+  // running image at the counters' next place
+  assign ahead_tail_sof    = ahead_valid & ahead.drain & (ahead.height == 7'd1);
+  assign ahead_tail_within = ahead_running & ahead.drain
+                           & ({1'b0, line_next} == ahead.height - 7'd1);
+
+  always_comb begin
+    if (next_sof) begin
+      next_tail = next_valid & ahead_tail_sof & (next_eol | (ahead.width == 5'd1));
+    end else begin
+      next_tail = next_valid & ahead_tail_within
+                & (next_eol | ({1'b0, beat_next} == ahead.width - 5'd1));
+    end
+  end
 
   // ==========================================================================
   // Stage P1 register

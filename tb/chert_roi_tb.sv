@@ -2237,6 +2237,30 @@ module chert_roi_tb;
         push_beat({$urandom, $urandom}, 1'b0, 1'b1, 0);
     end
     check_errors("bottom edge");
+
+    // Image ends that the window stage cannot foresee, a one-beat window and
+    // a last line cut short by pix_eol, each followed at once by a one-beat
+    // image, which must still meet the latency limits
+    for (int gap = 0; gap < 3; gap++) begin
+      set_window(5, 1, 2, 1);
+      arm(0, 1'b1);
+      set_window(9, 1, 3, 1);
+      arm(1, 1'b1);
+      push_beat({$urandom, $urandom}, 1'b1, 1'b1, 0);
+      push_beat({$urandom, $urandom}, 1'b1, 1'b1, gap);
+      settle();
+
+      set_window(0, 4, 0, 2);
+      arm(2, 1'b1);
+      set_window(6, 1, 1, 1);
+      arm(3, 1'b1);
+      for (int k = 0; k < 4; k++)
+        push_beat({$urandom, $urandom}, k == 0, k == 3, 0);
+      push_beat({$urandom, $urandom}, 1'b0, 1'b1, 0);
+      push_beat({$urandom, $urandom}, 1'b1, 1'b1, gap);
+      check_errors("early eol before a one-beat image");
+      reg_write(ADDR_ERROR, 32'h0000_0002);
+    end
     check_status("frames end");
   endtask
 

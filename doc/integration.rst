@@ -270,7 +270,7 @@ reset          minimum length  effect
 =============  ==============  ===============================================================
 ``rst_n``      60 ns           Core domain. ``pix_ready`` and ``res_valid`` are low, and
                                register requests are answered with ``reg_err``, also for
-                               five ``reg_clk`` cycles after release. After release the
+                               four ``reg_clk`` cycles after release. After release the
                                control registers and the result buffer are at their reset
                                values, ``pix_ready`` stays low for the 256-cycle clear of the
                                accumulators, and the table contents are undefined.

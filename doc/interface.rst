@@ -10,7 +10,8 @@ Chert-ROI interface and register map
 =======
 
 Chert-ROI has one core clock (``clk``, 106 MHz), one register-port clock
-(``reg_clk``, 50 MHz) and two active-low resets. The ports are listed below by
+(``reg_clk``, 50 MHz) and two active-low resets. The behaviour below is
+specified at these two frequencies, and other frequencies are not. The ports are listed below by
 interface. Every output is driven straight from a flip-flop.
 
 ================  =====  =======  ========  ==============================================
@@ -180,11 +181,12 @@ zero afterwards.
 
 With ``LANES`` = 4 one beat is accepted in every cycle of an image. A 64 x 64
 image takes 1,024 cycles, and the drain holds ``pix_ready`` low for 64 more.
-With ``res_ready`` held high, the first result handshake of a drained image
-comes within 20 cycles of its last accepted beat and the last within 84.
-With ``LANES`` = 2 a beat is accepted every second cycle, and each result
-comes up to two cycles later than with ``LANES`` = 4, still within both
-limits.
+With ``res_ready`` held high from an image's last accepted beat until its
+last result, the first result handshake of a drained image comes within 20
+cycles of its last accepted beat and the last within 84. With ``LANES`` = 2
+a beat is accepted every second cycle once the input buffer is full, so a
+64 x 64 image is accepted within 2,048 cycles, and each result comes up to
+two cycles later than with ``LANES`` = 4, still within both limits.
 
 4 Register port
 ===============
@@ -238,7 +240,9 @@ The STATUS bits are listed below.
 bit    name         set while
 =====  ===========  =========================================================
 0      IDLE         no image armed or running, no drain or clear, every
-                    pipeline stage and the result buffer empty
+                    stage from the window stage on and the result buffer
+                    empty. Beats that the input buffer discards leave it
+                    set.
 1      ARMED        an image is armed and waits for ``pix_sof``
 2      RUNNING      an image is running
 3      DRAINING     drain tokens are being issued
@@ -261,7 +265,7 @@ The outcome where two requests meet on one resource is given below.
   WIN_Y into the arm. Later window writes change only later arms, so a
   window write while an image runs, or while an arm is queued, never changes
   either of them.
-* With no image armed or running, an ARM write arms an image. An arm during
+* With no image armed, running or draining, an ARM write arms an image. An arm during
   the accumulator clear is taken at once, and its image waits for the end of
   the clear. With one armed,
   running or draining and none queued, it queues the arm. With one queued it
@@ -275,7 +279,8 @@ The outcome where two requests meet on one resource is given below.
   refused.
 * Beats accepted on the pixel port while an ABORT transfer is in progress
   may or may not belong to the image. Beats accepted before its ``reg_req``
-  rises, with the result port ready, belong to it.
+  rises belong to it, unless a full result buffer stops the pipeline in the
+  meantime.
 * With ``LANES`` = 2, an ABORT in the middle of a beat lets the second
   token of that beat finish, so a beat is never half added.
 * Result back-pressure: ``res_valid`` stays high and every result output
@@ -297,8 +302,9 @@ synchroniser while it is still held busy. This needs
 2 x 20 + 9.4 - 2 x 9.433 = 30.5 ns, so 60 ns leaves about 29 ns of margin.
 While ``rst_n`` is low ``pix_ready`` and ``res_valid`` are low, and a
 register request is answered with ``reg_err`` and has no effect. So are
-requests in the first five ``reg_clk`` cycles after ``rst_n`` rises, while
-the core-reset flag is released through its synchronisers. A transfer in
+requests sampled at the first four rising edges of ``reg_clk`` after
+``rst_n`` rises, while the core-reset flag is released through its
+synchronisers. A transfer in
 progress when ``rst_n`` falls is answered either with its own result or with
 ``reg_err``, and a refused write may or may not have taken effect. After
 release the window registers, the arm, the error flags and the result buffer

@@ -91,7 +91,8 @@ At ``LANES`` = 4 one beat is accepted per cycle of an image, and the
 1,024 beats of a 64 x 64 image take 1,024 cycles. The drain that follows
 holds ``pix_ready`` low for 64 cycles, and back-to-back images therefore
 start 1,088 cycles apart (10.26 us at 9.433 ns). At ``LANES`` = 2 the image
-takes 2,048 cycles and the frame 2,112.
+is accepted within 2,048 cycles, since the input buffer takes the first
+beats of a stream in consecutive cycles, and the frame takes 2,112.
 
 3 Pipeline
 ==========

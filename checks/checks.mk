@@ -21,9 +21,10 @@ FINAL_SPEF := $(BUILD)/6_final_typ.spef
 
 .PHONY: checks check-four-state check-gated-flops check-gated-flops-synth check-floorplan \
         check-floorplan-global check-no-topmetal2 check-scan-shift idle-power-activity check-idle-power \
-        power-figures power-split power-grt check-views liberty-compare
+        power-figures power-split power-grt check-views liberty-compare check-image-ends \
+        check-image-ends-fault
 
-checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power \
+checks: check-image-ends check-four-state check-gated-flops check-floorplan check-no-topmetal2 check-scan-shift check-idle-power \
         check-views
 
 # ============================================================================
@@ -32,6 +33,23 @@ checks: check-four-state check-gated-flops check-floorplan check-no-topmetal2 ch
 
 check-four-state:
 	CHECK_OUT=$(CHECK_OUT) bash checks/four_state.sh
+
+# Latency behind every way a drained image can end, at both LANES values
+check-image-ends:
+	CHECK_OUT=$(CHECK_OUT) bash checks/image_end_sweep.sh
+
+# The same sweep on the RTL before the image-end mend: passes only when the
+# sweep fails there with latency misses
+check-image-ends-fault:
+	@mkdir -p $(CHECK_OUT); status=0; \
+	CHECK_OUT=$(CHECK_OUT)/fault bash checks/image_end_sweep.sh checks/faults/image_tail_foreseen_only.patch \
+	  > $(CHECK_OUT)/image_ends_fault.log 2>&1 || status=$$?; \
+	tail -n 3 $(CHECK_OUT)/image_ends_fault.log; \
+	if [ $$status -ne 0 ] && grep -q "cycles after the last beat, limit" $(CHECK_OUT)/image_ends_fault.log; then \
+	  echo "fault caught: the sweep fails with latency misses"; \
+	else \
+	  echo "fault not caught"; exit 1; \
+	fi
 
 # ============================================================================
 # Netlists

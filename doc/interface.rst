@@ -63,11 +63,20 @@ fall in any cycle.
 
 ``pix_ready`` is low while ``rst_n`` is low, during the accumulator clear that
 follows the core reset (256 cycles), while a drain is being issued, and when
-the input buffer is full. It can also be low for single cycles while the
-pipeline is stopped with one beat held, and in the last cycle of an image
-that is drained, when its remaining beats are already buffered. Otherwise it
-is high, also when no image is armed. Beats that arrive during a drain wait
-in the input buffer and can start the queued image.
+the input buffer is full. It falls at the edge after the last beat of an
+image with the drain flag is accepted, the beat that ends the image's last
+line by ``pix_eol`` or by the window's width, and stays low until the drain
+is being issued, so that no beat of the next image is accepted ahead of the
+drain. This holds however the image ends, also for a one-beat window and a
+last line cut short by ``pix_eol``. Where the block foresees that the next
+beat is such a last beat, ``pix_ready`` can also be low for one cycle in
+which no beat arrives, and it can be low for single cycles while the
+pipeline is stopped with one beat held. Otherwise it is high, also when no
+image is armed. ``pix_ready`` comes from a flop. Its next value depends on
+``pix_valid``, ``pix_sof`` and ``pix_eol`` of the beat being accepted, never
+in the same cycle. The port opens again one edge before the last drain
+token, and a beat accepted then waits in the input buffer and can start the
+queued image.
 
 2.2 Frames and the window
 -------------------------

@@ -201,7 +201,17 @@ distance 2.
 -------------------
 
 When an image with the drain flag ends, the window stage holds ``pix_ready``
-low and issues 64 drain tokens, one per group in ascending order. A drain
+low and issues 64 drain tokens, one per group in ascending order. The port
+closes at the edge after the image's last beat is accepted. The input buffer
+passes the window stage the flags of the first beat whose place the counters
+have not yet taken, which is the beat on the port while ``pix_ready`` is high
+and otherwise the one buffered beat that stays. The window stage places that
+beat at the counters' next place in the running image, or, with ``pix_sof``,
+as beat 0 of the image armed next (the current, the queued or the one being
+armed). Where the beat ends an image with the drain flag, by ``pix_eol`` or
+by the window's width, the ``pix_ready`` flop loads 0. An image end that the
+counters foresee also closes the port a cycle ahead of a beat that has not
+arrived yet. A drain
 token follows the last beat through the same stages and bypass. It reads the
 four banks' words of its group, sends them to the output buffer as one result,
 and writes zeros behind them, which leaves the slot clear for its next image.
@@ -446,12 +456,15 @@ register port        ``reg_clk``  9.0 ns      9.0 ns      10 fF
 
 The result outputs drive 30 fF because the discriminator lies across the die.
 The same budgets, drivers and loads apply to these ports in ``shift``.
-All outputs come straight from flops and all data inputs go straight into
-flops. The two handshake inputs are the exception, because a valid/ready
-port must act on them in the cycle they arrive. ``pix_valid`` drives the
-load enable of the input buffer, whose first entry is the boundary register,
-and ``res_ready`` drives the pop of the output buffer and the D input of the
-advance-enable flop. Neither reaches the advance enable net itself.
+All outputs come straight from flops, and all data inputs go straight into
+flops apart from ``pix_sof`` and ``pix_eol``, which also reach the D input of
+the ``pix_ready`` flop through a few gates (section 3.5). The two handshake
+inputs are the other exception, because a valid/ready port must act on them
+in the cycle they arrive. ``pix_valid`` drives the load enable of the input
+buffer, whose first entry is the boundary register, and the D input of the
+``pix_ready`` flop, and ``res_ready`` drives the pop of the output buffer
+and the D input of the advance-enable flop. Neither reaches the advance
+enable net itself.
 
 The test ports (``scan_in``, ``scan_out``) are timed in ``shift`` against the
 clock of their chain with 10 ns input and output delays. In ``func`` they
@@ -820,7 +833,9 @@ run                    content
 ``test=resets``        each reset alone in every cycle of a transfer, both together, from
                        a random state, an access in the first cycle after each release
 ``test=gains``         gains at and above 0x800, saturation both ways
-``test=frames``        window limits, missing, early and extra ``pix_eol`` and ``pix_sof``
+``test=frames``        window limits, missing, early and extra ``pix_eol`` and ``pix_sof``,
+                       a one-beat window and a last line cut short by ``pix_eol``, each
+                       drained and followed at once by a one-beat image
 ``test=arming``        queued arms, window writes while running, each ABORT case,
                        exposures summed without a drain
 ``test=pauses``        ``pix_valid`` pauses before an image's last beat and after reset
@@ -875,6 +890,12 @@ hand-off views            every view present at each corner, ports against the l
                           (section 18)
 SRAM cell merge           each sub-cell shared by the two SRAM libraries identical in
                           both, and written once into the GDS
+image-end sweep           ``test=frames`` with a sweep added to a copy of the bench, at
+                          ``LANES`` = 4 and 2: windows of 1 to 6 beats by 1 to 3 lines,
+                          drained, the last line cut by ``pix_eol`` at each of its beats,
+                          a one-beat drained image 0 or 1 cycles behind, the cut image
+                          armed or queued behind an image without drain; every sum and
+                          both latency limits met (``make check-image-ends``)
 ========================  =================================================================
 
 17.3 Sign-off
@@ -1206,3 +1227,26 @@ The first runs stop at global placement and global route on both outlines
 at one commit, and compare density, the table channel's own density,
 congestion, wire length and placed timing. Detailed routing of the
 derivative starts only with no overflow and timing nearly met.
+
+20 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with the pixel port's rule of section 3.5, by
+which ``pix_ready`` falls behind the last beat of every image with the drain
+flag, however the image ends (interface specification, section 2.1). It
+changes the input buffer and the window stage and nothing else. The outline,
+the pins and their layers, the supply straps, the port budgets, the modes,
+clocks and corners, the flow and its settings stay 1.1's, and the block is
+laid out again by 1.1's flow from the changed RTL, so that a chip built for
+1.1 takes 1.2 unchanged. Its abstract may differ from 1.1's in its
+obstructions only, and the timing models differ in the setup and hold arcs
+of ``pix_valid``, ``pix_sof`` and ``pix_eol``, which now also reach the
+``pix_ready`` flop.
+
+Release 1.2 must meet every target of sections 1 to 17 and the targets of
+section 18 that 1.1 met: the skew of the ``clk`` registers, both clock
+insertion delays within 0.1 ns of 1.0's, the earliest macro clock, the setup
+and hold margins and the idle power. The two power targets that 1.1 missed
+are reported against 1.1's figures. Release 1.2 is made only with SIGNOFF
+PASS and every project check of section 17.2 passed, the image-end sweep
+among them.

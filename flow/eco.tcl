@@ -96,6 +96,29 @@ if {$clk_spread > 2 * $skew_half} {
   set needed 1
 }
 
+# Register clock pins at the far end of a long clock wire, such as a lift of
+# the tree stage across the table channel. The sign-off holds register clock
+# pins to 150 ps of slew at the typical corner, which is about 1.4 times
+# less than the slow corner's slew on the same wires, so pins over 0.20 ns
+# at the slow corner get a buffer of their own (Edits, below).
+set clock_slew_limit 0.20
+set long_clock_pins [dict create]
+foreach cell [all_registers -edge_triggered] {
+  if {![string match {*df*} [get_property $cell ref_name]]} {
+    continue
+  }
+  set pin [get_pins [get_full_name $cell]/CLK]
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_slew_limit} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    dict lappend long_clock_pins [[$db_pin getNet] getName] $db_pin
+    puts [format "eco: clock pin %s slew %.3f ns at the slow corner" [get_full_name $pin] $slew]
+  }
+}
+if {[dict size $long_clock_pins] > 0} {
+  set needed 1
+}
+
 # Cells whose outputs drive no pin
 proc loadless_cells {block} {
   set found {}
@@ -209,6 +232,30 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
       -buffer_name eco_skew_$skew_count -net_name eco_skew_net
     incr skew_count
   }
+}
+
+# Long clock wires: a buffer halfway between the net's driver and the centre
+# of its slow pins drives those pins, ahead of the clock balance, which then
+# judges them behind it
+set repeat_count 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name db_pins} $long_clock_pins {
+  set net [$block findNet $net_name]
+  lassign [[[skew_driver $net] getInst] getLocation] driver_x driver_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach db_pin $db_pins {
+    lassign [[$db_pin getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {($driver_x + $sum_x / [llength $db_pins]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $db_pins]) / 2.0 / $dbu}]
+  set loads [lmap db_pin $db_pins {skew_sta_pin $db_pin}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_clock_repeat_$repeat_count -net_name eco_clock_repeat_net
+  puts [format "eco: clock repeater on %s for %d pins at %.1f %.1f um" $net_name [llength $db_pins] $x $y]
+  incr repeat_count
 }
 
 # Clock balance, in one round: a second round would judge the first one's
@@ -348,4 +395,5 @@ puts $report "eco: $before_summary"
 puts $report "eco: [eco_summary after]  (touched nets on placed estimates)"
 puts $report "eco: [llength $changed_cells] cells changed, [dict size $touched] nets routed again, $removed_count cells without loads removed, $eco_count delay cells from flow/eco_hold_pins.txt"
 puts $report "eco: clock balance: $skew_delay_count delay buffers, $skew_lift_count buffered lifts, $skew_move_count pins moved"
+puts $report "eco: clock repeaters: $repeat_count"
 close $report

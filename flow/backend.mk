@@ -40,6 +40,10 @@ gds: finish
 GDS_LEFS  = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(MACROS:%=$(SRAM)/lef/%.lef)
 GDS_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(BUILD)/6_sram.gds
 
+# KLayout reads only the LEFs that the technology file lists, not every LEF
+# in the DEF's folder, which after make views holds the block's own abstract
+# (a second MACRO chert_roi) when the GDS is streamed again
+
 # The SRAM libraries hold empty placeholder cells
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
@@ -52,6 +56,8 @@ STREAM = { \
   python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
     --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) \
     --map-files $(PLATFORM)/sg13g2.map && \
+  sed -i 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' $(BUILD)/klayout.lyt && \
+  grep -q '<read-lef-with-def>false</read-lef-with-def>' $(BUILD)/klayout.lyt && \
   klayout -zz -rd design_name=chert_roi -rd in_def=$(BUILD)/6_final.def \
     -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
     -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$(BUILD)/6_final.gds \

@@ -363,14 +363,23 @@ set route_args [list \
 
 detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rules again
-for {set round 0} {$round < 3} {incr round} {
+# Rerouted long nets can break the antenna rules again. Each round repairs
+# and routes again, which can break the rule on another net, so the rounds
+# go on until a check finds none, five at most, and the stage stops if one
+# is still left.
+set antenna_clean 0
+for {set round 0} {$round < 5} {incr round} {
   if {![check_antennas -report_file $build/5_3_eco_antennas.rpt]} {
+    set antenna_clean 1
     break
   }
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   global_connect
   detailed_route {*}$route_args
+}
+if {!$antenna_clean && [check_antennas -report_file $build/5_3_eco_antennas.rpt]} {
+  write_db $build/5_3_eco_failed.odb
+  error "antenna violations are left after five rounds of repair, see $build/5_3_eco_antennas.rpt"
 }
 
 set violations [drt::detailed_route_num_drvs]

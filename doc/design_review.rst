@@ -147,12 +147,12 @@ W1    The floorplan check holds every outline to  serious   The requirements' ou
       target area holds the 2,332 um macro row              targets from the outline that it checks.
       (its core is 2,157 um wide).
 W2    A plain spare flop fails the floorplan      serious   The derivative holds no spare cells, as   synthesised netlist checksum equal  netlist md5 36a5bcd7, the same as
-      check's scan replacement item, a tied scan            1.x holds none. The integration notes     to 1.1's; the floorplan check's     run RL2's (run T1); scan items
-      flop fails its chain item and the scan                say that a change after tape-out needs    scan items; the scan shift check    pass at placement (run T1b) and in
-      shift check ("scan flops outside chains"),            the base layers.                          (``make check-scan-shift            CI; scan shift: to be run, no
-      and a spare flop with a tied clock leaves                                                       CONFIG=chert_roi_compact``) on a    finished build yet
-      a D pin that no mode times, which the CI                                                        finished build
-      flow's endpoint check fails. Every cell
+      check's scan replacement item, a tied scan            1.x holds none. The integration notes     to the 1.x release's; the           run RL2's (run T1), and b8e623c1,
+      flop fails its chain item and the scan                say that a change after tape-out needs    floorplan check's scan items; the   release 1.2's, since the
+      shift check ("scan flops outside chains"),            the base layers.                          scan shift check (``make            pixel-port mend; scan items pass
+      and a spare flop with a tied clock leaves                                                       check-scan-shift                    at placement (run T1b) and in CI;
+      a D pin that no mode times, which the CI                                                        CONFIG=chert_roi_compact``) on a    scan shift: to be run, no finished
+      flow's endpoint check fails. Every cell                                                         finished build                      build yet
       must also serve the function.
 W3    Once the accumulator column sits on whole   minor     The outline is derived with the column    floorplan report and placement of   strips of 131.41 and 139.86 um
       rows, the strips above and below it are               on whole rows (specification, section     the strips, runs T1a and T1b        (run T1); they hold the output

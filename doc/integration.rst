@@ -519,14 +519,14 @@ the project's own checks pass.
 
 The compact derivative is the block of sections 1 to 12 in an outline 22%
 smaller, for a chip with less room. Its RTL, synthesised netlist, function
-and registers are those of release 1.1, and so are its pin names, the
+and registers are those of release 1.2, and so are its pin names, the
 order of the pins along each edge, its clocks, resets, port budgets, modes,
 corners and scan rules. It is built with ``make CONFIG=chert_roi_compact``
 into ``build/chert_roi_compact`` and signed off with the configuration
 ``signoff/chert_roi_compact.toml``. Its outline is derived in the
 specification, section 19.
 
-The derivative is not a drop-in replacement for release 1.0 or 1.1 and has
+The derivative is not a drop-in replacement for release 1.0, 1.1 or 1.2 and has
 views of its own. Where this section refers to sections 2 to 12, the rule
 given there also holds for the derivative. Release 2.0 is made by the derivative's release run, whose
 figures complete this section (section 13.6).
@@ -641,16 +641,16 @@ to them from TopMetal2 through TopVia2 on every strap. The layers in the
 block, the layers left to the chip and the keep-outs are those of
 section 5.
 
-13.4 Changes from release 1.1
+13.4 Changes from release 1.2
 -----------------------------
 
-A chip laid out for release 1.0 or 1.1 cannot take the derivative
+A chip laid out for release 1.0, 1.1 or 1.2 cannot take the derivative
 unchanged, because its outline, its west and east pin positions, its clock
 insertion delay and its views differ. They are listed below against those
-of release 1.1.
+of release 1.2.
 
 =========================  ======================  ===================================
-item                       release 1.1             derivative
+item                       release 1.2             derivative
 =========================  ======================  ===================================
 outline                    section 2               section 13.1, 340.20 um lower
 west and east pins         section 3               section 13.2, moved south
@@ -662,7 +662,7 @@ views                      ``build/chert_roi``     ``build/chert_roi_compact``
 =========================  ======================  ===================================
 
 The clock tree of ``clk`` is built for the smaller outline, without the
-trunk delay that kept 1.1's insertion delay at 1.0's. The port budgets of
+trunk delay that kept the insertion delay of 1.1 and 1.2 at 1.0's. The port budgets of
 section 8 count from the block's mean register clock arrival, so a chip
 must add the derivative's insertion delay, not 1.x's, to its own clock
 arrival at the block's clock pins. The views carry the file names of
@@ -682,7 +682,7 @@ base layers, not a change of the metal layers alone.
 
 The figures that need the routed block are given by the derivative's
 release run and are not yet listed. It adds the subsections listed below,
-each laid out as the section of release 1.1 named beside it.
+each laid out as the section of release 1.2 named beside it.
 
 - 13.7 Clocks, with the insertion delays of ``clk`` and ``reg_clk`` at the
   slow and fast corners in the table form of section 6. ``make check-views

@@ -978,25 +978,29 @@ balance.
 =====================
 
 The compact derivative (release 2.0, configuration ``chert_roi_compact``) is
-the block of release 1.1 (commit ``3bd5257``, run RL2) in an outline 22%
-smaller, for a host chip with less room. In run RL2 the 645,377 um2 of
+the block of release 1.x in an outline 22% smaller, for a host chip with
+less room. Its targets were set against release 1.1 (commit ``3bd5257``,
+run RL2). In run RL2 the 645,377 um2 of
 placed standard cells fill about 32% of the rows beside the macros and their
 halos, and much of the channel between the table rows is empty. The
 derivative recovers that area first, and its shorter wires and a clock tree
 built for the smaller outline are its power and clock recovery.
 
 The RTL, the function, ``LANES`` = 4, the eight macros and the locked
-testbench are those of 1.1, and the synthesised netlist is the same. The pin
+testbench are those of the latest 1.x release, release 1.2 since the
+pixel-port mend of section 20, and the synthesised netlist is the same as
+that release's. The pin
 names, their edges and their order along each edge, the port budgets, the
 clocks, modes and corners, and every target of the earlier sections except
 the outline also stay. The derivative is not a drop-in replacement for 1.x.
 Its outline, its west and east pin positions and its clock insertion delay
 are its own, and it has its own views and integration notes.
 
-Release 1.1 stays as it is. Its configuration and flow remain in the
-repository, and a rebuild of 1.1 at the derivative's release commit must
-give run RL2's release checksums (integration notes, section 12), so that no
-change made for the derivative reaches 1.1. The two configurations differ
+The 1.x release stays as it is. Its configuration and flow remain in the
+repository, and a rebuild of it at the derivative's release commit must
+give the checksums of its release run (integration notes, section 12; run
+RL3 for release 1.2), so that no change made for the derivative reaches
+1.x. The two configurations differ
 only in the files listed below.
 
 ======================  ====================================  ============================================

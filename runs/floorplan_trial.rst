@@ -150,3 +150,79 @@ stored routes, which ``TRIAL_FAILED=1`` now does, and T1b's by ``make
 trial-report CONFIG=chert_roi_compact TRIAL_FAILED=1``. Both outlines share
 one colour scale. The figures of T1a and T1c to T1h marked "not read"
 were not measured, and their databases are not kept.
+
+5 Second trial, T2 (mended RTL)
+===============================
+
+T2a to T2d ran the derivative to detailed placement or global route from
+scratch copies of the scripts, on the RTL of the pixel-port mend (its
+synthesised netlist is release 1.2's). Every one of them has T1g's table
+gap of 20 um (80 um east passages), made an outline setting in the copy.
+Their databases are not kept. Figures are the flow's own: placed slack at
+the slow corner with ideal clocks, and the router's estimate at the end of
+detailed placement (``3_3_dplace.rpt`` and its congestion report, binned by
+100 um here).
+
+=======================================  ============  ================  ==================  ==================
+figure                                   T2a           T2b               T2c                 T2d
+=======================================  ============  ================  ==================  ==================
+loop placement                           free          regions, pairs,   regions, pairs,     regions, outer
+                                                       inclusive         others pushed out   banks only
+placed utilization                       70.67%        70.77%            70.77%              n/a
+placed setup slack, slow                 -0.141 ns     -5.454 ns         +0.075 ns           global placement
+                                         (one end)                                           failed (GPL-0301)
+accumulate loop class, placed            +0.505 ns     n/a               +0.075 ns           n/a
+estimate overflow, detailed placement    746           not read          7,551               n/a
+cells moved into a region before         none          2,827             364                 n/a
+legalisation
+half-perimeter growth at legalisation    not read      16%               7%                  n/a
+global route                             stopped       not run           not run (stopped    not run
+                                                                         in the tree stage)
+=======================================  ============  ================  ==================  ==================
+
+T2a repeats T1g on the mended RTL. Its estimate has 746 of overflow, 703 of
+it vertical, and 706 of the 746 lie between x = 1,700 and 2,400 um and
+y = 100 and 300 um, over accumulator 3. Bank 3's loop
+again stands beyond its macro (913 of its cells in the southern strip,
+1,054 of bank 0's in the northern one); inside the channels the places that
+the outer loops miss hold the window stage (430 cells in the lower channel),
+control (188) and the token stages (493 in the upper channel). Its global
+route ran extra iterations, dropped the non-default rule of ``clk_regs``
+and was stopped unconverged.
+
+T2b held each pair's accumulator cells (2,666 a pair) with a placement
+region over its channel's rows, from the east edge to 150 um west of the
+column. The global placer placed the members in their regions, but it
+places the top level over the whole core (its region area is the core's)
+and let other cells into the regions, and detailed placement stopped on a
+repair buffer that ``repair_design`` put at the centre of its loads in the
+gap between the pairs, where only region rows lie within reach
+(DPL-0036). With a hook that adds such cells to the nearest region before
+each legalisation, 2,827 cells joined, among them logic west of the
+column between the channels; legalisation grew the half-perimeter length
+by 16% and placed setup fell to -5.454 ns on the scatter array's sums.
+
+T2c made the regions exclusive (the global placer's figures did not
+change), held the members after global placement and pushed the other
+cells out of the regions in an incremental global placement with
+blockages over them (173 and 147 left inside), and the hook took only
+cells inside a region or in the column's own span (364). The loops then sat
+in their channels (1,245 and 1,240 cells of banks 0 and 1 in the upper
+channel, 1,212 and 1,231 of banks 2 and 3 in the lower one) at +0.075 ns,
+but the cells pushed out went beyond the end macros: the token stages (565),
+bank sums (837) and window stage (158) into the northern strip, the window
+stage (702), control (633) and token stages (186) into the southern one.
+The estimate's overflow rose to 7,551, over accumulators 3 and 0 again.
+
+T2d held only the outer banks' loops, each in 60% of its channel's rows
+beside its macro, and global placement stopped at once (GPL-0301, 225%
+utilization): the placer gives each region 44,021 um2 of fixed area
+whatever its size (the same in T2b and T2c), so the 51,914 um2 region had
+7,893 um2 for 17,764 um2 of cells.
+
+The channels between the accumulator pairs (about 87,000 um2 each inside
+the halos) cannot hold both banks' loops and the token stages, window and
+control cells that the placer also pulls towards the accumulators, and the
+strips beyond the end macros, the only rows near them, are reached across
+a macro. Keeping the loops in their channels moves the crossing to other
+cells rather than removing it. None of T2a to T2d was kept.

@@ -82,6 +82,13 @@ CT4     scratch   clock tree        +0.254    0         +0.029     n/a       n/a
 CT5     scratch   clock tree        +0.769    0         +0.044     n/a       n/a    not kept     clock_tree_compact.rst
 CT6     scratch   clock tree        +0.763    0         +0.014     n/a       n/a    not kept     clock_tree_compact.rst
 CT7     scratch   clock tree        +0.125    0         +0.045     n/a       n/a    not kept     clock_tree_compact.rst
+T2a     scratch   global route      -0.141    -0.141    -0.360     stopped   n/a    not kept     floorplan_trial.rst
+T2b     scratch   detailed place    -5.454    -110.670  -0.420     not read  n/a    not kept     floorplan_trial.rst
+T2c     scratch   detailed place    +0.075    0         -0.420     not run   n/a    not kept     floorplan_trial.rst
+T2d     scratch   global place      n/a       n/a       n/a        n/a       n/a    not kept     floorplan_trial.rst
+C6      d9d0611   sign-off          +0.537    0         +0.091     n/a       0      648,657      release_1_2.rst
+C7      c9584f8   partial sign-off  not kept  not kept  not kept   n/a       n/a    not kept     release_1_2.rst
+C8      24bb2ba   sign-off          +0.540    0         +0.091     n/a       0      648,770      release_1_2.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -108,7 +115,14 @@ and CT1 to CT5 its clock tree on T1a's placed database, CT6 on T1b's and CT7 on 
 global routes ended with overflow, so their slacks were not reported; T1e's
 was stopped, as were T1g's and T1h's, T1d's detailed placement and T1f's
 tree stage failed, and the
-overflow of T1c and T1f is the estimate at detailed placement. Hold at the clock tree stage is before the
+overflow of T1c and T1f is the estimate at detailed placement. T2a to T2d
+try the derivative's placement again on the RTL of release 1.2, from
+scratch copies of the scripts; their WNS and hold are the placed figures
+with ideal clocks, T2a's global route was stopped unconverged, and T2d's
+global placement failed. C6, C7 and C8 are the recording runs of
+release 1.2's flow: C6 failed the sign-off's clocks check and C7 its
+antenna check (C7 was stopped once 28 checks had reported, and its slacks
+and area were not kept), and C8's record is ``runs/signoff.csv``. Hold at the clock tree stage is before the
 routed repair.
 From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure

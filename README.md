@@ -9,97 +9,181 @@ with four correction lanes and eight SRAM macros. The specification, the
 interface specification, the integration notes and the design review are in
 `doc/`, the run records in `runs/`.
 
-Release 1.1 is commit `3bd5257`, **signed off** by run RL2: one `make
-signoff`, without `--record`, in a fresh clone of `3bd5257` with an empty
-build folder gave **SIGNOFF PASS** (31 checks passed, none open, the record
-check against run C5's `runs/signoff.csv` among them) and every own check
-passed, the views check included (33 of 33); `signoff run
-signoff/chert_roi.toml --release` then gave **SIGNOFF PASS** on the same
-build with nothing open (`runs/signoff_rl2.txt`). Run C5, `make signoff
-SIGNOFF_FLAGS=--record` at `b18ba5a` (the same flow; the commits between
-change run records and documents only), wrote that record. Release 1.1 is
-a power and clock-tree recovery of release 1.0 and a drop-in replacement
-for it (specification, section 18): the RTL, outline, pins and port
-budgets are 1.0's and the clock insertion delays within 0.1 ns of 1.0's.
-Of its recovery targets the clock skew and the setup margin are met; both
-power targets are missed after three attempts (section Release 1.1).
+Release 1.2 is **not made yet**. Its flow is committed, and its recording
+run C8, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `24bb2ba`
+with an empty build folder, gave **SIGNOFF PASS** (30 checks passed, none
+open; `runs/signoff_c8.txt`) and every own check passed, the views check
+(33 of 33) and the image-end sweep included. It wrote the record
+`runs/signoff.csv`. The release run RL3, `make signoff` and `signoff run
+signoff/chert_roi.toml --release` at the commit that holds that record, is
+still to be made (section Release 1.2).
 
-Release 1.0 is commit `b00139f`, signed off by run RL1 in the same way
-(31 checks passed, `runs/signoff_rl1.txt`, record of run C1 at
-`c98ff88`). Each release stays buildable from its commit (`git checkout`
-the commit, then `make signoff`). The commits after `3bd5257` add run
-records, documents, report scripts (`make release-sums`, `make
-liberty-compare`, `make trial-report`) and the compact derivative's
-configuration (section Compact derivative). The derivative's settings and
-tree stages are switched off for `chert_roi`, and at `02601f7` a rebuild of
-1.1's configuration gave run RL2's netlist, floorplan, placement and tree
-databases byte for byte and a global route with RL2's DEF and routing
-guides (run T1, `runs/floorplan_trial.rst`). Release 2.0, the compact derivative, is
-not made yet.
+Release 1.2 is release 1.1 with one mend of the RTL: `pix_ready` now
+falls behind the last beat of every image with the drain flag, however the
+image ends, so that the next image's beat is not accepted ahead of the
+drain (interface specification, section 2.1; specification, sections 3.5
+and 20). In 1.1 a drained image that ended where the window stage's
+counters did not foresee it, a one-beat window or a last line cut short by
+`pix_eol`, let the next image's beat in at once, and that image's first and
+last results came 77 and 140 cycles after its last beat (79 and 142 at
+`LANES` = 2) against the limits of 20 and 84. Now they come 13 and 76
+cycles after it, as for every other image. The block was laid out again
+by 1.1's flow from the mended RTL, with three fixes to the flow's ECO and
+GDS stages that the recording runs C6 and C7 called for (section Release
+1.2); no ECO or metal change was made on 1.1's layout, so no script or
+patch of one is kept. Release 1.2 is a drop-in replacement for 1.1 and
+1.0: outline, pins, supply straps, port budgets and the views' files are
+the same, and the clock insertion delays lie within 0.1 ns of 1.0's.
+
+Release 1.1 is commit `3bd5257`, signed off by run RL2 (31 checks passed,
+`runs/signoff_rl2.txt`, record of run C5 at `b18ba5a`), a power and
+clock-tree recovery of release 1.0 (specification, section 18). Release
+1.0 is commit `b00139f`, signed off by run RL1 in the same way (31 checks
+passed, `runs/signoff_rl1.txt`, record of run C1 at `c98ff88`). Each
+release stays buildable from its commit (`git checkout` the commit, then
+`make signoff`), and each keeps the fault that release 1.2 mends. The
+compact derivative, release 2.0, is not made: its global route still ends
+with overflow (section Compact derivative).
 
 The flow runs from RTL to GDS and the hand-off views: synthesis, floorplan
 on the outline frozen at RTL freeze, scan, power grid, placement, a clock
 tree whose levels the builder balances across the clock gates, with a
 common trunk that keeps 1.0's insertion delay, global and detailed
 routing, a data-path ECO on extracted slow and fast parasitics that also
-balances the `clk` registers on them, fill,
-extraction, the GDS stream (the SRAM libraries merged first) and `make
-views`.
+balances the `clk` registers on them, gives a repeater to a clock wire
+whose register pins are over 0.20 ns of slew at the slow corner and
+repairs antennas until a check finds none, fill, extraction, the GDS
+stream (the SRAM libraries merged first) and `make views`.
 
-![Layout of chert_roi, release 1.1, run RL2](runs/layout.png)
+![Layout of chert_roi, release 1.2, run C8](runs/layout.png)
 
-Release 1.0's layout (run RL1) is `runs/layout_rl1.png`.
+The layouts of release 1.1 (run RL2) and 1.0 (run RL1) are
+`runs/layout_rl2.png` and `runs/layout_rl1.png`.
 
 ## Targets against measured results
 
-The figures of release 1.1 come from run RL2 (commit `3bd5257`), those of
-release 1.0 from run RL1 (commit `b00139f`). Timing, power, drop, area,
-size and the deck results are `signoff`'s own (`runs/signoff_rl2.txt`,
-`runs/signoff_rl1.txt`); the gating, scan, four-state, floorplan,
-TopMetal2, idle-power and view figures come from the own checks that `make
-signoff` ran on the same products, and the idle and full-load cell power
-from `make power-figures` on each run's build. Slacks are the worst over
-both modes; setup is worst at the slow corner (1.08 V, 125 C), hold at the
-fast one (1.32 V, -40 C for the cells, -55 C for the SRAMs). The run
-records are `runs/closure.rst`, `runs/release_1_1.rst` and `runs/runs.rst`.
+The figures of release 1.2 come from its recording run C8 (commit
+`24bb2ba`), those of release 1.1 from run RL2 (commit `3bd5257`) and those
+of release 1.0 from run RL1 (commit `b00139f`). Timing, power, drop, area,
+size and the deck results are `signoff`'s own (`runs/signoff_c8.txt`,
+`runs/signoff_rl2.txt`, `runs/signoff_rl1.txt`);
+the gating, scan, four-state, floorplan, TopMetal2, idle-power,
+image-end and view figures come from the own checks that `make signoff`
+ran on the same products, and the idle and full-load cell power from `make
+power-figures` on each run's build. Slacks are the worst over both modes;
+setup is worst at the slow corner (1.08 V, 125 C), hold at the fast one
+(1.32 V, -40 C for the cells, -55 C for the SRAMs). The run records are
+`runs/closure.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst` and
+`runs/runs.rst`.
 
-| target                                   | required                          | release 1.1 (run RL2)                      | release 1.0 (run RL1)                      | state (1.1) |
-|------------------------------------------|-----------------------------------|--------------------------------------------|--------------------------------------------|--------|
-| setup, func and shift, every corner      | 106 MHz (9.433 ns)                | +0.525 ns (func, slow)                     | +0.237 ns (func, slow)                     | met    |
-| hold, func and shift, every corner       | met                               | +0.084 ns (func, fast)                     | +0.084 ns (fast, both modes)               | met    |
-| clock slew at register pins (typical)    | at most 150 ps                    | 119.3 ps                                   | 60.3 ps                                    | met    |
-| port-register clock skew                 | at most 0.5 ns from the mean      | 0.277 ns (`output_buffer.res_sum[50]`, slow) | 0.307 ns (`output_buffer.spare_valid`, slow) | met  |
-| macros clocked early                     | up to 0.5 ns before the register mean | 0.13 to 0.41 ns at the slow corner, 0.08 to 0.17 ns at the fast one (final extraction, no derate) | 0.32 to 0.51 ns slow, 0.14 to 0.18 ns fast; **0.008 ns over** at one macro pin | met |
-| die outline, frozen at RTL freeze        | 3,780,000 to 3,790,000 um2        | 2450.88 x 1546.02 um, 3,789,109 um2        | the same                                   | met    |
-| starting utilization                     | 53%                               | 52.86% (core 2431.68 x 1523.34 um)         | the same                                   | met    |
-| size                                     | about 31,000 cells (estimate); ceiling 62,000 | 40,566 at synthesis, 38,347 without buffers and ties, 49,233 placed and final | 40,566, 38,347 and 49,712 | met |
-| power at full load (typical)             | reported                          | 98.98 mW over the full-load span (cells 48.4, macros 50.6, clock 10.3) | 102.87 mW (cells 52.3, macros 50.6, clock 14.0) | reported |
-| static IR drop at full load              | at most 3% on each rail           | 0.103% (VDD, 1.23 mV), 0.081% (VSS)        | 0.118% (VSS, 1.42 mV), 0.107% (VDD)        | met    |
-| idle standard-cell power                 | at most 15% of full load          | 5.2% unarmed and 5.2% armed: 2.51 mW of cells (macros 0.004 mW) against 48.22 mW of cells at full load (macros 50.45 mW), typical corner, final netlist and extraction (`make power-figures`) | 5.4% and 5.4%: 2.83 mW against 52.08 mW | met |
-| flops behind clock gates                 | at least 90%                      | 95.81% (3,268 of 3,411), final netlist     | the same                                   | met    |
-| scan chains                              | eight, each returns its pattern   | six of 474 and one of 475 on clk, 92 on reg_clk, all return; no macro enable while shifting | the same | met |
-| sums against the reference model         | bit-exact                         | ten bench runs pass; gate-level simulation passes | the same                            | met    |
-| first sum after an image's last beat     | at most 20 cycles                 | 13                                         | 13                                         | met    |
-| last sum after an image's last beat      | at most 84 cycles                 | 76                                         | 76                                         | met    |
-| 64 x 64 image at four lanes              | 1,024 cycles                      | 1,024 (frames every 1,088)                 | the same                                   | met    |
-| coverage, lines and branches             | at least 90%                      | 99.5% lines, 97.6% branches                | the same                                   | met    |
-| mutants caught                           | 26 of 30, 14 of 20 in control     | 29 of 30, 20 of 20                         | the same                                   | met    |
-| DRC and LVS                              | clean, no waiver                  | 0 DRC violations over 862 rules (density not judged), LVS clean | the same              | met    |
-| antennas                                 | no violation                      | none                                       | none                                       | met    |
-| TopMetal2                                | no shape                          | none                                       | none                                       | met    |
-| hand-off views                           | GDS, LEF, Liberty, netlists, SPEF, SDC per corner | built by `make views`, own check 33 of 33 (with the drop-in items) | own check 26 of 26 | met |
+| target | required | release 1.2 (run C8) | release 1.1 (run RL2) | release 1.0 (run RL1) | state (1.2) |
+|---|---|---|---|---|---|
+| setup, func and shift, every corner | 106 MHz (9.433 ns) | +0.540 ns (func, slow) | +0.525 ns (func, slow) | +0.237 ns (func, slow) | met |
+| hold, func and shift, every corner | met | +0.091 ns (fast, both modes) | +0.084 ns (func, fast) | +0.084 ns (fast, both modes) | met |
+| clock slew at register pins (typical) | at most 150 ps | 135.6 ps (`input_buffer.entries[0].value[65]`) | 119.3 ps | 60.3 ps | met |
+| port-register clock skew | at most 0.5 ns from the mean | 0.227 ns (`output_buffer.spare[13]`, slow) | 0.277 ns (`output_buffer.res_sum[50]`, slow) | 0.307 ns (`output_buffer.spare_valid`, slow) | met |
+| macros clocked early | up to 0.5 ns before the register mean | 0.18 to 0.37 ns at the slow corner, 0.08 to 0.16 ns at the fast one (final extraction, no derate) | 0.13 to 0.41 ns slow, 0.08 to 0.17 ns fast | 0.32 to 0.51 ns slow, 0.14 to 0.18 ns fast; **0.008 ns over** at one macro pin | met |
+| die outline, frozen at RTL freeze | 3,780,000 to 3,790,000 um2 | 2450.88 x 1546.02 um, 3,789,109 um2 | the same | the same | met |
+| starting utilization | 53% | 52.86% (core 2431.68 x 1523.34 um) | the same | the same | met |
+| size | about 31,000 cells (estimate); ceiling 62,000 | 40,603 at synthesis, 38,375 without buffers and ties, 49,516 placed and final | 40,566 at synthesis, 38,347 without buffers and ties, 49,233 placed and final | 40,566, 38,347 and 49,712 | met |
+| power at full load (typical) | reported | 99.01 mW over the full-load span (cells 48.4, macros 50.6, clock 10.1) | 98.98 mW (cells 48.4, macros 50.6, clock 10.3) | 102.87 mW (cells 52.3, macros 50.6, clock 14.0) | reported |
+| static IR drop at full load | at most 3% on each rail | 0.113% (VDD, 1.35 mV), 0.096% (VSS) | 0.103% (VDD, 1.23 mV), 0.081% (VSS) | 0.118% (VSS, 1.42 mV), 0.107% (VDD) | met |
+| idle standard-cell power | at most 15% of full load | 5.0% unarmed and 5.0% armed: 2.42 mW of cells (macros 0.004 mW) against 48.23 mW of cells at full load (macros 50.45 mW), typical corner, final netlist and extraction (`make power-figures`) | 5.2% and 5.2%: 2.51 mW against 48.22 mW | 5.4% and 5.4%: 2.83 mW against 52.08 mW | met |
+| flops behind clock gates | at least 90% | 95.81% (3,268 of 3,411), final netlist | 95.81% (3,268 of 3,411) | the same | met |
+| scan chains | eight, each returns its pattern | six of 474 and one of 475 on clk, 92 on reg_clk, all return; no macro enable while shifting | six of 474 and one of 475 on clk, 92 on reg_clk, all return | the same | met |
+| sums against the reference model | bit-exact | ten bench runs pass at each `LANES` value; gate-level simulation passes | ten bench runs pass | the same | met |
+| first sum after an image's last beat | at most 20 cycles | 13 for every image (workload run); the image-end sweep finds no miss in 504 drained images at each `LANES` value | 13 in the workload run; **77** behind a one-beat drained image or a cut last line | the same as 1.1 | met |
+| last sum after an image's last beat | at most 84 cycles | 76 for every image; no miss in the sweep | 76 in the workload run; **140** in the cases above | the same as 1.1 | met |
+| 64 x 64 image at four lanes | 1,024 cycles | 1,024 (frames every 1,088) | the same | the same | met |
+| coverage, lines and branches | at least 90% | 99.5% lines, 97.7% branches | 99.5% lines, 97.6% branches | the same | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | the same | met |
+| DRC and LVS | clean, no waiver | 0 DRC violations over 862 rules (density not judged), LVS clean | 0 DRC violations over 862 rules (density not judged), LVS clean | the same | met |
+| antennas | no violation | none | none | none | met |
+| TopMetal2 | no shape | none | none | none | met |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC per corner | built by `make views`, own check 33 of 33 (with the drop-in items) | own check 33 of 33 | own check 26 of 26 | met |
 
 The size row compares the plan's estimate of about 31,000 cells with the
 measured counts: synthesis maps the sums without full adders and the
 specification fixes four lanes, which gives about 40,600 cells
 (`runs/synthesis_lanes.rst`), and repair, clock tree and hold buffers bring
-the placed block to 49,233 in release 1.1. The locked limit of 62,000 cells
+the placed block to 49,516 in release 1.2. The locked limit of 62,000 cells
 is the size ceiling, not a size to reach. Power and IR drop are the
 sign-off's, taken over the workload's full-load span (`load_start_ns` to
 `load_end_ns`); the idle and full-load figures of the integration notes
-come from `make power-figures`. Other figures of RL2: 645,377 um2 of
-standard cells (RL1: 660,505), 2,518,208 um of wire (RL1: 2,510,757),
-register clock latency 3.513 ns (mean, slow corner; RL1: 3.454 ns).
+come from `make power-figures`. Other figures of C8: 648,770 um2 of
+standard cells (RL2: 645,377), 2,552,875 um of wire (RL2: 2,518,208),
+register clock latency 3.385 ns (mean, slow corner, views report; RL2:
+3.513 ns). The 1.1 and 1.0 figures of the latency rows are the workload
+run's; neither release was run through the image-end sweep, which their
+RTL fails (section Release 1.2).
+
+## Release 1.2
+
+Release 1.2 must meet every target of sections 1 to 17 of the
+specification and the targets of section 18 that 1.1 met, and report the
+two power figures that 1.1 missed against 1.1's (specification, section
+20). Its figures are listed below with 1.1's and 1.0's.
+
+| figure | 1.0 (RL1) | 1.1 (RL2) | target | release 1.2 (C8) | state |
+|---|---|---|---|---|---|
+| skew of the `clk` registers, slow | 0.667 ns | 0.437 ns | at most 0.45 ns | 0.385 ns (3.232 to 3.617 ns) | met |
+| mean `clk` register latency, slow and fast | 3.454 and 1.425 ns | 3.513 and 1.474 ns | within 0.1 ns of 1.0's | 3.385 and 1.424 ns (-0.069 and -0.001 ns) | met |
+| `reg_clk` register latency, slow and fast | 0.741 and 0.311 ns | 0.748 and 0.314 ns | within 0.1 ns of 1.0's | 0.774 and 0.322 ns (+0.033 and +0.011 ns) | met |
+| earliest macro clock pin before the `clk` register mean, slow | 0.508 ns | 0.406 ns | at most 0.5 ns | 0.371 ns | met |
+| setup slack, func, slow | +0.237 ns | +0.525 ns | at least +0.45 ns | +0.540 ns | met |
+| hold slack, slow and fast | +0.151 and +0.084 ns | +0.259 and +0.084 ns | at least +0.05 ns at each | +0.279 and +0.091 ns | met |
+| idle standard-cell power against full load | 5.4% | 5.2% | at most 15% | 5.0% unarmed and armed | met |
+| standard-cell power at full load, typical | 52.08 mW | 48.22 mW | reported against 1.1 | 48.23 mW | reported |
+| sign-off power over the full-load span | 102.87 mW | 98.98 mW | reported against 1.1 | 99.01 mW | reported |
+| image-end sweep, misses at `LANES` = 4 and 2 | 40 and 40 (the same RTL as 1.1) | 40 and 40 | none | 0 and 0 | met |
+
+The mend changes the input buffer and the window stage alone (`d9d0611`).
+The window stage places the first beat that its counters have not yet
+taken, on the port or in the input buffer, and the `pix_ready` flop loads
+0 where that beat ends a drained image by `pix_eol` or by the window's
+width. The bench's `test=frames` sends both cases of the fault with 0 to 2
+idle cycles before the next image; it failed on 1.1's RTL at both `LANES`
+values (4 and 6 mismatches) and passes after the mend, with the other
+nine bench runs. `make check-image-ends` sweeps 504 drained images of 1
+to 6 beats by 1 to 3 lines, cut at each beat of the last line and
+followed by a one-beat image (specification, section 17.2), and `make
+check-image-ends-fault` passes only if the sweep fails on 1.1's RTL
+(`checks/faults/image_tail_foreseen_only.patch`: 40 misses at each
+`LANES` value); CI and `make signoff` run both. The workload figures did
+not move: 1,024 cycles an image, frames 1,088 apart, first and last
+results 13 and 76 cycles after the last beat (2,046, 2,112, 15 and 78 at
+`LANES` = 2).
+
+Three recording runs laid the block out (`runs/release_1_2.rst`, rows in
+`runs/runs.rst`). C6 at `d9d0611` FAILED the clocks check alone: two
+input-buffer registers, each alone at the end of a 1 mm lift net of the
+tree stage, read 179.07 ps of clock slew at the typical corner against
+150 ps. The ECO now gives such a net a `sg13g2_buf_8` halfway to its pins
+(`bfe22cf`). C7 at `c9584f8`, which also makes the GDS stream read only
+the LEFs that its technology file lists (a rebuild in a folder that held
+the views had read the block's own abstract), passed clocks and FAILED
+antenna: the last of the ECO's three repair rounds had broken the rule
+again on one net (ratio 207.90 against 200). The ECO now repairs until the
+flow's check finds none, five rounds at most, and stops with an error
+otherwise (`24bb2ba`). C8 at `24bb2ba` gave **SIGNOFF PASS** (30 checks
+passed; `runs/signoff_c8.txt`) and every own check passed, and wrote the
+record `runs/signoff.csv`. A second fresh clone of `24bb2ba` built the same
+final DEF, netlist, GDS and SPEF files but for their dates, and the same
+views.
+
+Against 1.1, the ECO's repeaters took the worst register clock slew from
+179.07 ps (C6) to 135.6 ps, and the `clk` registers spread over 0.385 ns
+(1.1: 0.437 ns). The mean `clk` insertion delay is 0.128 ns shorter than
+1.1's and 0.069 ns shorter than 1.0's, within the 0.1 ns of 1.0's that
+the specification asks for; the views check holds all four insertion
+delays to 1.0's. The Liberty models have 1.0's pins and arcs (`make
+liberty-compare`, `runs/liberty_compare_rl3.txt`): the setup arcs of
+`pix_sof`, `pix_eol` and `pix_valid` grew by up to 2.56, 2.28 and 1.67 ns
+at the slow corner, since those inputs now reach the `pix_ready` flop,
+`res_sum`'s clock-to-output moved by up to +0.41 ns, and the `scan_en`
+arcs by up to 18.58 ns (cause not traced, section Closed and open). The
+two power figures are 0.01 and 0.03 mW over 1.1's, so 1.1's misses of its
+power targets stand.
 
 ## Release 1.1
 
@@ -180,7 +264,7 @@ State: the floorplan trial, run T1 at `02601f7` (`runs/floorplan_trial.rst`),
 took both outlines to global route. The derivative does not route yet, so
 no detailed route, sign-off or release run of it has been made, and no
 figure of the table below is a sign-off figure. Its synthesised netlist is
-1.1's (md5 `36a5bcd7`), its floorplan check passes on its own outline (37
+now release 1.2's (md5 `b8e623c1`; T1 ran on 1.1's, `36a5bcd7`), its floorplan check passes on its own outline (37
 of 37 items, run T1b) and fails against 1.x's targets, and 1.x's passes on
 its own and fails against the derivative's.
 
@@ -218,9 +302,23 @@ tables from 40 to 20 um widens each east passage from 60 to 80 um of rows
 (T1g): the estimate at detailed placement fell to 580 and placed setup
 rose to +0.462 ns, but its global route, like T1h's (T1g at a density of
 0.70, on which the tree reached 2.566 ns, CT7), was stopped unconverged.
-The next tries build on the wider passage: the table gap and the north
-pins' place as outline settings, and a region for the loops that leaves
-room for what else the channels hold.
+A second trial on release 1.2's netlist (T2a to T2d, `runs/floorplan_trial.rst`,
+section 5) kept the 20 um table gap and tried placement regions for the
+accumulate loops. Free placement (T2a) ended detailed placement with an
+estimated overflow of 746, 706 of it over accumulator 3, and its global
+route was stopped unconverged. Regions over each pair's channel drew 2,827
+other cells in at legalisation and broke placed timing (-5.454 ns, T2b);
+exclusive regions with the other cells pushed out (T2c) held the loops in
+their channels at +0.075 ns but moved the token stages, bank sums, window
+and control beyond the end macros, and the estimate rose to 7,551;
+regions for the outer loops alone could not be placed (T2d: the placer
+gives each region 44,021 um2 of fixed area whatever its size). The
+channels between the accumulator pairs, about 87,000 um2 each inside the
+halos, cannot hold both banks' loops and the cells that the placer pulls
+towards the accumulators, and the strips beyond the end macros are reached
+across a macro. The outline's macro orientations, 160 um channels and
+40 um pair gap are fixed by the plan; what the derivative needs next is a
+change of that macro plan, which is the plan's to make, not the flow's.
 
 The tree record is `runs/clock_tree_compact.rst`: the builder on every clock net at 300 um between buffers gives 2.58 ns before
 the flow's own stages, which were written for 1.1's balanced tree and
@@ -235,18 +333,37 @@ derivative's tree plan), bring the macros to 0.41 ns and the skew to
 
 Closed: the specification, interface specification and integration
 notes, the reference model, the full-size RTL at four lanes (frozen at
-`c611a26`), the testbench, coverage and mutants, the constraints of both
-modes, the frozen floorplan and power grid, scan, placement, the clock tree,
-routing, the ECO, the GDS, the hand-off views and their check, the own
-checks, release 1.0 (commit `b00139f`, run RL1) and release 1.1 (commit
-`3bd5257`, run RL2). RTL freeze stands: no report of the routed runs asked
-for an RTL change.
+`c611a26`, changed once since, by the pixel-port mend `d9d0611` of release
+1.2), the testbench, coverage and mutants, the image-end sweep and its
+fault check, the constraints of both modes, the frozen floorplan and power
+grid, scan, placement, the clock tree, routing, the ECO, the GDS, the
+hand-off views and their check, the own checks, release 1.0 (commit
+`b00139f`, run RL1), release 1.1 (commit `3bd5257`, run RL2) and release
+1.2's recording run C8. No report of the routed runs asked for an RTL
+change.
 
 Open and known weaknesses:
 
+- Release 1.2 is not made until its release run RL3 passes at the commit
+  that holds C8's record.
+
+- Releases 1.0 and 1.1 keep the pixel-port fault that release 1.2 mends:
+  behind a drained image that ends where the window stage's counters do
+  not foresee it (a one-beat window, or a last line cut short by
+  `pix_eol`), the next image's results come 77 and 140 cycles after its
+  last beat (79 and 142 at `LANES` = 2), against 20 and 84. Their RTL
+  fails `test=frames` of the bench and the image-end sweep (40 misses at
+  each `LANES` value).
+- Release 1.2's recording runs C6 and C7 FAILED the sign-off (C6: clocks,
+  two register clock pins at 179.07 ps; C7: antenna, one net at a ratio
+  of 207.90); the flow fixes that followed are in section Release 1.2 and
+  `runs/release_1_2.rst`. The build folders of C6 and C7 were not kept
+  past their runs; their figures in the run records were read from their
+  reports during the runs.
 - Release 2.0, the compact derivative, is not made. Its global route
   still ends with overflow (133 in run T1b, in the northern east passage
-  and over accumulator 0), so it has had no detailed route, sign-off,
+  and over accumulator 0; 746 estimated at detailed placement in T2a on
+  1.2's netlist), so it has had no detailed route, sign-off,
   views, power split or release run. Its tree, in two attempts at the
   tree stage (T1b, CT6), misses the latency (2.644 ns against 2.5 ns) and
   skew (0.791 against 0.40 ns) targets; the output buffer, control and
@@ -304,9 +421,17 @@ Open and known weaknesses:
   release 1.0. `make liberty-compare` finds the same pins and arcs in the
   Liberty models as in 1.0's and lists how far each arc kind moved (on
   C5's models up to 0.80 ns at the slow corner, `scan_in` hold; `res_sum`
-  clock to output +0.52 ns), but judges no size of change: the chip is
-  held to the port budgets, which the sign-off times (`runs/release_1_1.rst`,
-  section Drop-in check).
+  clock to output +0.52 ns; on 1.2's, `pix_sof` setup +2.56 ns and
+  `res_sum` +0.41 ns), but judges no size of change: the chip is held to
+  the port budgets, which the sign-off times (`runs/release_1_1.rst`,
+  section Drop-in check; `runs/release_1_2.rst`, section 5).
+- The `scan_en` arcs of 1.2's Liberty models moved by up to 18.58 ns
+  against 1.0's: 1.0's model gave `scan_en` a setup constraint to `clk` of
+  20.48 ns at the slow corner, longer than a `clk` period (1.1's was
+  0.42 ns shorter), and 1.2's gives 1.90 ns. Why the earlier models had
+  such values, and why 1.2's do not, was not traced. The models leave
+  `scan_en` free; the block's own constraints hold it at 0 in `func` and at
+  1 in `shift`, and the sign-off times those.
 - The drc check of `signoff` does not judge metal density ("density was not
   checked"), and no metal fill is drawn (fill cells only); the SRAM macros
   are black boxes to drc and lvs.
@@ -323,7 +448,8 @@ Open and known weaknesses:
   derived and checked by a bench run outside the recorded runs.
 - A comment in `rtl/chert_roi.sv` still says the chains are stitched after
   synthesis; they are swapped in at the floorplan and stitched after global
-  placement. The RTL is frozen, so the comment was left.
+  placement. Release 1.2 changed the input buffer and the window stage
+  alone, so the comment was left.
 
 ## Tools
 
@@ -349,10 +475,12 @@ bash .ci/run
 ```
 
 runs the CI checks: the model checks, `signoff` on lock, design, bench,
-coverage and mutants, and for each outline (`chert_roi` and
-`chert_roi_compact`) the flow through scan stitching, `signoff --early` on
-the placed database and the floorplan check; about 19 minutes on four
-threads a stage (1,122 s at `02601f7`). `make signoff` rebuilds the
+coverage and mutants, the image-end sweep (`make check-image-ends`) and its
+fault check (`make check-image-ends-fault`), and for each outline
+(`chert_roi` and `chert_roi_compact`) the flow through scan stitching,
+`signoff --early` on the placed database and the floorplan check; 11 steps
+in about 12 minutes on four threads a stage (721 s at `24bb2ba`, in a fresh
+clone with an empty home). `make signoff` rebuilds the
 block from a clean checkout to GDS and the hand-off views (`make views`),
 then runs the whole sign-off and the own checks, in about three hours with
 an empty build folder (run RL2: flow 2 h 05 min, sign-off 61 min, own

@@ -16,18 +16,20 @@ clocks. Its function, ports and registers are given in the specification and
 the interface specification. These notes give what the chip needs to place,
 power, clock, constrain and test the block.
 
-This is release 1.1 of the block, commit ``3bd5257``. Figures that come
-from a run name it. Unless a section says otherwise, they come from run RL2,
-the release run: ``make signoff`` in a fresh checkout of ``3bd5257`` with an
-empty build folder, then ``signoff run signoff/chert_roi.toml --release`` on
-the same build. Section 12 gives its verdict and lists what the sign-off does
-not judge. Release 1.1 replaces release 1.0 (commit ``b00139f``, run RL1)
-without a change to the chip: section 1.1 lists what changed.
+This is release 1.2 of the block, commit ``d032794``. Figures that come
+from a run name it. Unless a section says otherwise, they come from run RL3,
+the release run, or from run C8, the recording run of the same flow at
+commit ``24bb2ba``, whose final products are the same files (section 12).
+Section 12 gives RL3's verdict and lists what the sign-off does not judge.
+Release 1.2 replaces release 1.1 (commit ``3bd5257``, run RL2) and release
+1.0 (commit ``b00139f``, run RL1) without a change to the chip: section 1.1
+lists what changed from 1.0 to 1.1, and section 1.2 what changed from 1.1
+to 1.2.
 
 Section 13 describes the compact derivative, release 2.0. It is the same
 block in a smaller outline, with its own pins on the west and east edges,
 its own clock insertion delay and its own views, and it does not replace
-release 1.0 or 1.1 in a chip.
+release 1.0, 1.1 or 1.2 in a chip.
 
 1.1 Changes from release 1.0
 ----------------------------
@@ -71,6 +73,63 @@ libraries share once (section 10). Two builds of one commit at the flow's
 pinned thread count now give the same layout, and section 12 gives the
 checksums by which a rebuild can be told from the release.
 
+1.2 Changes from release 1.1
+----------------------------
+
+Release 1.2 mends the pixel port. In releases 1.0 and 1.1 ``pix_ready``
+stayed high in the cycle after the last beat of a drained image whose end
+the window stage's counters did not foresee: a window of one beat, or a
+last line cut short by ``pix_eol``. The next image's first beat was then
+accepted ahead of the drain and waited in the input buffer, and that
+image's first and last results came 77 and 140 cycles after its last beat
+(79 and 142 with ``LANES`` = 2). In release 1.2 ``pix_ready`` falls behind
+the last beat of every drained image, however the image ends (interface
+specification, section 2.1), and every image's results come within the
+limits of section 3.5 of that document. A camera that holds its beat while
+``pix_ready`` is low, as the port's handshake asks, needs no change.
+
+The outline, the pins, the supply straps, the layers left to the chip, the
+clock and reset rules, the port budgets, the modes and the scan chains are
+those of release 1.1, and the views are the same files under the same
+names. The block was laid out again by 1.1's flow from the mended RTL,
+with three fixes to its ECO and GDS stages. The figures that the chip sees
+are listed below.
+
+=============================================  ================  ================  ==========
+figure                                         1.1 (RL2)         1.2 (C8, RL3)     section
+=============================================  ================  ================  ==========
+mean ``clk`` register latency, slow / fast     3.513 / 1.474 ns  3.385 / 1.424 ns  6
+``clk`` register latency range, slow           3.353 to 3.790    3.232 to 3.617    6
+``clk`` register latency range, fast           1.391 to 1.605    1.353 to 1.527    6
+mean ``reg_clk`` latency, slow / fast          0.748 / 0.314 ns  0.774 / 0.322 ns  6
+earliest macro clock pin before the mean       0.406 ns          0.371 ns          12
+standard-cell power at full load, typical      48.22 mW          48.23 mW          11
+sign-off power over the full-load span         98.98 mW          99.01 mW          11
+worst setup slack, func, slow                  +0.525 ns         +0.540 ns         12
+worst hold slack, fast                         +0.084 ns         +0.091 ns         12
+port-register clock skew                       0.277 ns          0.227 ns          12
+standard-cell area                             645,377 um2       648,770 um2
+=============================================  ================  ================  ==========
+
+The mean ``clk`` insertion delay is 0.128 ns shorter than 1.1's at the
+slow corner and 0.069 ns shorter than 1.0's (3.454 ns), within the 0.1 ns
+of 1.0's that the specification allows a drop-in replacement; at the fast
+corner it is 0.001 ns shorter than 1.0's. The ``reg_clk`` delays are
+0.033 and 0.011 ns longer than 1.0's. The chip's constraints of section 8
+need no change. The Liberty models have the same pins and arcs as 1.0's
+and 1.1's. ``pix_valid``, ``pix_sof`` and ``pix_eol`` now also reach the
+``pix_ready`` flop through the window stage, so their setup constraints at
+the slow corner grew by up to 2.56 ns (``pix_sof``), 2.28 ns (``pix_eol``)
+and 1.67 ns (``pix_valid``) against 1.0's (``make liberty-compare``), and
+the clock-to-output delay of ``res_sum`` moved by up to +0.41 ns. The
+sign-off times the input budget of section 8 on these paths, and it holds,
+but a chip-level timing run must read 1.2's models. The models leave
+``scan_en`` free, and its arcs moved by up to 18.58 ns: 1.0's model gave
+it a setup constraint to ``clk`` of 20.48 ns at the slow corner and 1.2's
+gives 1.90 ns. The cause was not traced. The chip holds ``scan_en`` low
+in functional operation and high while shifting (section 9), as the
+block's own constraints do.
+
 2 Outline and origin
 ====================
 
@@ -95,7 +154,7 @@ die edge, and the supply straps span the core height (section 3).
 
 The tables of this section are generated from the final DEF of run C1
 (commit ``c98ff88``) by ``flow/pin_table.py`` and are not edited by hand.
-Written again from the final DEFs of runs RL1 and RL2, they are the same.
+Written again from the final DEFs of runs RL1, RL2 and RL3, they are the same.
 They are written again, in place of the marked block, with ``python3
 flow/pin_table.py build/chert_roi/6_final.def doc/integration.rst``.
 
@@ -184,7 +243,7 @@ via stacks       from each Metal1 rail and Metal5 strap up to TopMetal1
 The block's static IR drop is judged by the sign-off from ideal supplies at
 the TopMetal1 pins, against a limit of 3% on each rail. The sign-off takes
 the power for it over the full-load span of the workload run (section 11).
-Over that span run RL2 gave 0.081% (0.97 mV) on VSS and 0.103% (1.23 mV) on
+Over that span run C8 gave 0.096% (1.15 mV) on VSS and 0.113% (1.35 mV) on
 VDD. The chip's own drop down to the block's pins adds to the block's.
 
 5 Keep-outs and layers left to the chip
@@ -232,7 +291,7 @@ The jitter of the chip's clocks must fit within the setup uncertainty. Each
 clock pin is timed as driven by ``sg13g2_buf_4``.
 
 The insertion delays from each clock pin to the clock pins of the registers
-and of the macros are listed below for run RL2. They were measured on its
+and of the macros are listed below for run RL3. They were measured on its
 final database with the slow and fast parasitics of section 10, without
 the 5% derate, in a session with one corner alone loaded. ``make views``
 writes them to ``chert_roi_latency_slow.txt`` and
@@ -244,12 +303,12 @@ macros.
 =======  ===========  ==========  =====  =========  =========  =========
 corner   clock        sinks       count  min (ns)   mean (ns)  max (ns)
 =======  ===========  ==========  =====  =========  =========  =========
-slow     ``clk``      registers   3,319  3.353      3.513      3.790
-slow     ``clk``      macro pins  12     3.107      3.249      3.380
-slow     ``reg_clk``  registers   92     0.719      0.748      0.767
-fast     ``clk``      registers   3,319  1.391      1.474      1.605
-fast     ``clk``      macro pins  12     1.301      1.359      1.393
-fast     ``reg_clk``  registers   92     0.304      0.314      0.321
+slow     ``clk``      registers   3,319  3.232      3.385      3.617
+slow     ``clk``      macro pins  12     3.014      3.098      3.207
+slow     ``reg_clk``  registers   92     0.731      0.774      0.786
+fast     ``clk``      registers   3,319  1.353      1.424      1.527
+fast     ``clk``      macro pins  12     1.263      1.306      1.349
+fast     ``reg_clk``  registers   92     0.307      0.322      0.327
 =======  ===========  ==========  =====  =========  =========  =========
 
 The eight macros sit on ``clk`` and are clocked early on purpose, because
@@ -326,7 +385,7 @@ at 1.
 
 Every flop is a scan flop on one of eight chains, and each chain stays in
 one clock domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run RL2, from its scan stitching report, are listed below.
+chains of run RL3, from its scan stitching report, are listed below.
 
 =======  ===========  =====  =============================
 chain    clock        flops  ports
@@ -417,7 +476,7 @@ fast       ``fast_1p32V_m40C``                       ``fast_1p32V_m55C``
 ========
 
 The power of the block in its three usual states is listed below. It was
-measured on the final netlist of run RL2 with its typical parasitics, at the
+measured on the final netlist of run RL3 with its typical parasitics, at the
 typical corner (``typ_1p20V_25C``, 1.20 V, 25 C), by ``make
 power-figures``. The activity comes from the testbench's workload run on
 that netlist, in one window for each state. Full load is the sustained span
@@ -430,9 +489,9 @@ SRAMs.
 ==============  ==========  ==========  ==========  ==================
 state           cells       macros      total       cells of full load
 ==============  ==========  ==========  ==========  ==================
-full load       48.222 mW   50.449 mW   98.670 mW   100%
-idle, unarmed   2.505 mW    0.004 mW    2.508 mW    5.2%
-idle, armed     2.505 mW    0.004 mW    2.509 mW    5.2%
+full load       48.230 mW   50.449 mW   98.678 mW   100%
+idle, unarmed   2.419 mW    0.004 mW    2.423 mW    5.0%
+idle, armed     2.420 mW    0.004 mW    2.424 mW    5.0%
 ==============  ==========  ==========  ==========  ==================
 
 In both idle states the three root clock gates are off, and what remains is
@@ -443,61 +502,70 @@ glitch power is left out.
 
 The sign-off judges its own power figure over the same full-load span of
 the workload run, between the testbench's ``load_start_ns`` and
-``load_end_ns`` marks. Run RL2 gave 98.98 mW over that span at the typical
-corner, with the sign-off's own extraction (macros 50.57 mW, clock
-10.31 mW). Release 1.1's targets for this figure (97.6 mW) and for the
-standard cells at full load (46.87 mW) are not met: the clock tree gave
-3.7 mW back, and what remains is set by the registers, their clock pins and
-the logic of the fixed RTL under the workload.
+``load_end_ns`` marks. Run C8 gave 99.01 mW over that span at the typical
+corner, with the sign-off's own extraction (macros 50.58 mW, clock
+10.14 mW). Release 1.1 missed its targets for this figure (97.6 mW) and
+for the standard cells at full load (46.87 mW), and release 1.2 reports
+both against 1.1's figures (98.98 and 48.22 mW): they are 0.03 and
+0.01 mW higher. What remains is set by the registers, their clock pins
+and the logic of the RTL under the workload.
 
 12 Sign-off state
 =================
 
-Release 1.1 is commit ``3bd5257``, signed off by run RL2. Its ``make
-signoff``, without ``--record``, gave SIGNOFF PASS: all 31 checks that apply
-passed in both modes at every corner, the record check among them (every
-main figure within 2% of the committed record of run C5), none was pending,
-and the project's own checks passed on the same products, the check of the
-views included. ``signoff run signoff/chert_roi.toml --release`` then gave
-SIGNOFF PASS on the same build with nothing open. Its worst setup slack is
-+0.525 ns (func, slow corner), its worst hold slack +0.084 ns (fast
-corner), and its port-register clock skew 0.277 ns against 0.5 ns. The
-views of a hand-off are built by ``make views`` from this commit.
+Release 1.2 is commit ``d032794``, signed off by run RL3. RL3 built the
+flow and the views in a fresh clone of ``24bb2ba`` with an empty build
+folder, beside run C8; the clone was then brought to ``d032794``, whose
+commits after ``24bb2ba`` add run records and documents only, so its
+``make signoff``, without ``--record``, redid no flow stage (every stage's
+input hash was unchanged) and ran the sign-off and the project's own
+checks. It gave SIGNOFF PASS: 31 checks that apply passed in both
+modes at every corner, the record check among them (every main figure
+within 2% of the committed record of run C8), none was pending, and the
+own checks passed on the same products, the check of the views and the
+image-end sweep included. ``signoff run signoff/chert_roi.toml
+--release`` then gave SIGNOFF PASS (31 passed) on the same build with nothing open. Its
+worst setup slack is +0.540 ns (func, slow corner), its worst hold slack
++0.091 ns (fast corner), and its port-register clock skew 0.227 ns against
+0.5 ns. The views of a hand-off are built by ``make views`` from this
+commit.
 
-The earliest macro clock pin arrives 0.406 ns before the register mean at
+The earliest macro clock pin arrives 0.371 ns before the register mean at
 the slow corner (section 6), within the 0.5 ns that the specification allows
-for in its macro hold budget (release 1.0: 0.508 ns); every macro pin passes
-the sign-off's setup and hold at each corner.
+for in its macro hold budget (release 1.1: 0.406 ns; 1.0: 0.508 ns); every
+macro pin passes the sign-off's setup and hold at each corner.
 
-The sign-off's release run ran 590 rules of the kit's DRC deck, leaving the
-kit's extra rules out, as it does for a release of over 10,000 cells; the
-run of ``make signoff`` before it ran 862 rules on the same GDS and found no
-violation.
+The sign-off's release run ran 590 rules of the kit's DRC deck,
+leaving the kit's extra rules out, as it does for a release of over 10,000
+cells; the run of ``make signoff`` beside it ran 862 rules on the same GDS
+and found no violation.
 
 A build of this commit at the flow's thread count of four repeats the
-release. ``flow/release_sums.py`` (``make release-sums``), committed
-after the release commit, reads a build folder and prints the checksums of
-its final products, as written and without the dates that each build
-writes. Run RL2's are listed below. Run RL2
-repeats run C5, the recording run of the same flow at commit ``b18ba5a``:
-the second column is the same in both, and every view of section 10 but the
-GDS and the SPEF files, which differ in their dates alone, is byte-identical
-to C5's.
+release. ``flow/release_sums.py`` (``make release-sums``) reads a build
+folder and prints the checksums of its final products, as written and
+without the dates that each build writes. Run RL3's are listed below. Run
+C8, the recording run of the same flow at commit ``24bb2ba``, gave the same
+second column, and every view of section 10 but the GDS and the SPEF files,
+which differ in their dates alone, is byte-identical to C8's.
 
 =====================  ====================================  ====================================
 file                   md5 as written                        md5 without dates
 =====================  ====================================  ====================================
-``6_final.def``        ``2262fac25fcbd9e5367124e19b0d4ae6``  ``2262fac25fcbd9e5367124e19b0d4ae6``
-``6_final.v``          ``e455643f06bd65649a275ffaa385f92c``  ``e455643f06bd65649a275ffaa385f92c``
-``6_final.gds``        ``9e3c102f50c2024105db09765100c433``  ``fbfcfabaf02eecd8246bbab3f5d498fd``
-``6_final_slow.spef``  ``6be1799850bb906fe8f91f73eb13ff0e``  ``87b4793ce8c2d994936671a8903ae075``
-``6_final_fast.spef``  ``01284cf8cc246a7f0d8a7edebea566a3``  ``1d0dabadc25b09ad8ac5c75cc6f8cc7b``
-``6_final_typ.spef``   ``3249d0215c9d0ce7f485ef5b71f85a34``  ``3459d1f497e6c1d39b891b572799d984``
+``6_final.def``        ``cb751825ef20a036ce997c986eb001dd``  ``cb751825ef20a036ce997c986eb001dd``
+``6_final.v``          ``6aa7824e0b802c0fb5250c39944e6b56``  ``6aa7824e0b802c0fb5250c39944e6b56``
+``6_final.gds``        ``65c2e8b004422a910085e3e93344132f``  ``51d4a242d2f6ad123cd2161447460dc2``
+``6_final_slow.spef``  ``8c9017b2a2b6e3d12a566b9f10bde8f0``  ``6d0529c8ebc6683221c3dd0d09ec5db6``
+``6_final_fast.spef``  ``ebe8cf50a3ceaf1ee175d078c409b779``  ``ad0562baf7e4a0fd8951147a913bc2f1``
+``6_final_typ.spef``   ``30021cc1b2478e045b96e27bf4f736c3``  ``d9ece22a106b1195d719b9eaa4668bfe``
 =====================  ====================================  ====================================
 
-Release 1.0 stays buildable from its commit (``git checkout b00139f``, then
-``make signoff``). It was signed off by run RL1 with the same checks: 31
-passed, worst setup slack +0.237 ns, worst hold slack +0.084 ns.
+Releases 1.1 and 1.0 stay buildable from their commits (``git checkout
+3bd5257`` or ``b00139f``, then ``make signoff``). Release 1.1 was signed
+off by run RL2 with the same checks (31 passed, worst setup slack
++0.525 ns, worst hold slack +0.084 ns; its release checksums were
+``2262fac2`` for the final DEF and ``e455643f`` for the netlist), and
+release 1.0 by run RL1 (31 passed, +0.237 ns and +0.084 ns). Both keep the
+pixel-port fault of section 1.2.
 
 Some properties are not judged by the sign-off at all. They are listed below.
 

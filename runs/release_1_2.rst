@@ -10,9 +10,9 @@ Release 1.2 is release 1.1 with the pixel port's rule that ``pix_ready``
 falls behind the last beat of every image with the drain flag, however the
 image ends (specification, sections 3.5 and 20). The runs below show the
 fault, the mend and the whole runs that laid the block out again with 1.1's
-flow. Run C8 (section 5) is the recording run. Release 1.2 is made by the
-release run RL3 at the commit that holds C8's record, which has not been
-run at the time of this record.
+flow. Run C8 (section 5) is the recording run. Release 1.2 is commit
+``d032794``, the commit that holds C8's record, made by the release run
+RL3 (section 6).
 
 1 The fault
 ===========
@@ -225,3 +225,33 @@ corner, longer than a ``clk`` period (1.1's was 0.42 ns shorter), and
 change was not traced; ``scan_en`` is held at 0 in ``func`` and at 1 in
 ``shift`` by the block's own constraints, which the sign-off times. ``make
 liberty-compare`` lists every arc (``runs/liberty_compare_rl3.txt``).
+
+6 Run RL3: release run
+======================
+
+RL3 built the flow and the views with ``make gds views`` in a fresh clone
+of ``24bb2ba`` with an empty build folder, beside run C8 (flow 1 h 29 min,
+four threads a stage). Its final DEF, netlist, GDS and SPEF files are C8's
+but for their dates, and its views C8's byte for byte (section 5). The
+clone was then brought to ``d032794``, whose commits after ``24bb2ba``
+change run records and documents only, and ``make signoff`` ran there
+without ``--record``: every flow stage was up to date (its input hash
+equal to its stamp), and the sign-off and the own checks ran on the
+build. Beside it, ``signoff run signoff/chert_roi.toml --release --out
+build/signoff_release`` judged the same build. Both gave SIGNOFF PASS::
+
+    make signoff:  SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+    --release:     SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check passed 27 of 27 items against C8's record, and of the
+sign-off's 118 figures only the RTL simulation's run time differs from
+C8's. Every own check passed, the image-end sweep (no mismatch at either
+``LANES`` value) and the views check (33 of 33) among them. The release
+run's drc check ran 590 rules of the kit's deck, leaving out the kit's
+extra rules, as it does for a release of over 10,000 cells; the sign-off
+of ``make signoff`` beside it ran 862 rules on the same GDS and found no
+violation. ``make signoff`` took 38 min after the flow (sign-off 35 min,
+own checks 4 min) and the release run 15 min. The excerpt is
+``runs/signoff_rl3.txt``, and the release checksums are in the integration
+notes, section 12.
+

@@ -9,14 +9,20 @@ with four correction lanes and eight SRAM macros. The specification, the
 interface specification, the integration notes and the design review are in
 `doc/`, the run records in `runs/`.
 
-Release 1.2 is **not made yet**. Its flow is committed, and its recording
-run C8, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `24bb2ba`
-with an empty build folder, gave **SIGNOFF PASS** (30 checks passed, none
-open; `runs/signoff_c8.txt`) and every own check passed, the views check
-(33 of 33) and the image-end sweep included. It wrote the record
-`runs/signoff.csv`. The release run RL3, `make signoff` and `signoff run
-signoff/chert_roi.toml --release` at the commit that holds that record, is
-still to be made (section Release 1.2).
+Release 1.2 is commit `d032794`, **signed off** by run RL3: `make
+signoff`, without `--record`, at `d032794` gave **SIGNOFF PASS** (31
+checks passed, none open, the record check against run C8's
+`runs/signoff.csv` among them) and every own check passed, the views check
+(33 of 33) and the image-end sweep included; `signoff run
+signoff/chert_roi.toml --release` gave **SIGNOFF PASS** on the same build
+with nothing open (`runs/signoff_rl3.txt`). RL3's flow stages were built
+in a fresh clone of `24bb2ba` with an empty build folder and the clone
+brought to `d032794`, whose commits after `24bb2ba` change run records and
+documents only, so `make signoff` there redid no stage. Run C8, `make
+signoff SIGNOFF_FLAGS=--record` in another fresh clone of `24bb2ba`, wrote
+the record (SIGNOFF PASS, 30 passed, `runs/signoff_c8.txt`); RL3's final
+files are C8's but for their dates, and of the sign-off's 118 figures only
+the RTL simulation's run time differs.
 
 Release 1.2 is release 1.1 with one mend of the RTL: `pix_ready` now
 falls behind the last beat of every image with the drain flag, however the
@@ -63,9 +69,10 @@ The layouts of release 1.1 (run RL2) and 1.0 (run RL1) are
 ## Targets against measured results
 
 The figures of release 1.2 come from its recording run C8 (commit
-`24bb2ba`), those of release 1.1 from run RL2 (commit `3bd5257`) and those
-of release 1.0 from run RL1 (commit `b00139f`). Timing, power, drop, area,
-size and the deck results are `signoff`'s own (`runs/signoff_c8.txt`,
+`24bb2ba`), which the release run RL3 (commit `d032794`) repeats, those of
+release 1.1 from run RL2 (commit `3bd5257`) and those of release 1.0 from
+run RL1 (commit `b00139f`). Timing, power, drop, area, size and the deck
+results are `signoff`'s own (`runs/signoff_c8.txt`, `runs/signoff_rl3.txt`,
 `runs/signoff_rl2.txt`, `runs/signoff_rl1.txt`);
 the gating, scan, four-state, floorplan, TopMetal2, idle-power,
 image-end and view figures come from the own checks that `make signoff`
@@ -167,9 +174,10 @@ again on one net (ratio 207.90 against 200). The ECO now repairs until the
 flow's check finds none, five rounds at most, and stops with an error
 otherwise (`24bb2ba`). C8 at `24bb2ba` gave **SIGNOFF PASS** (30 checks
 passed; `runs/signoff_c8.txt`) and every own check passed, and wrote the
-record `runs/signoff.csv`. A second fresh clone of `24bb2ba` built the same
-final DEF, netlist, GDS and SPEF files but for their dates, and the same
-views.
+record `runs/signoff.csv`. The release run RL3 (above) repeats it: its
+final DEF, netlist, GDS and SPEF files are C8's but for their dates, its
+views C8's byte for byte (checksums in the integration notes, section
+12).
 
 Against 1.1, the ECO's repeaters took the worst register clock slew from
 179.07 ps (C6) to 135.6 ps, and the `clk` registers spread over 0.385 ns
@@ -339,13 +347,17 @@ fault check, the constraints of both modes, the frozen floorplan and power
 grid, scan, placement, the clock tree, routing, the ECO, the GDS, the
 hand-off views and their check, the own checks, release 1.0 (commit
 `b00139f`, run RL1), release 1.1 (commit `3bd5257`, run RL2) and release
-1.2's recording run C8. No report of the routed runs asked for an RTL
-change.
+1.2 (commit `d032794`, run RL3). No report of the routed runs asked for an
+RTL change.
 
 Open and known weaknesses:
 
-- Release 1.2 is not made until its release run RL3 passes at the commit
-  that holds C8's record.
+- Release 1.2's release run RL3 did not build its flow at the release
+  commit itself: its stages were built at `24bb2ba` in a fresh clone with
+  an empty build folder, and the clone brought to `d032794`, whose flow
+  inputs are the same, before `make signoff`. A build of `d032794` from an
+  empty folder was not run; it would redo C8's and RL3's flow, whose two
+  builds gave the same files.
 
 - Releases 1.0 and 1.1 keep the pixel-port fault that release 1.2 mends:
   behind a drained image that ends where the window stage's counters do
@@ -482,9 +494,9 @@ fault check (`make check-image-ends-fault`), and for each outline
 in about 12 minutes on four threads a stage (721 s at `24bb2ba`, in a fresh
 clone with an empty home). `make signoff` rebuilds the
 block from a clean checkout to GDS and the hand-off views (`make views`),
-then runs the whole sign-off and the own checks, in about three hours with
-an empty build folder (run RL2: flow 2 h 05 min, sign-off 61 min, own
-checks 10 min; run RL1: 1 h 51 min, 62 min and 6 min; four threads a
-stage and eight in detailed routing). Each stage is skipped when the hash of its inputs equals
+then runs the whole sign-off and the own checks, in about two and a half
+hours with an empty build folder (run C8: flow 1 h 29 min, sign-off
+40 min, own checks 8 min; run RL2: 2 h 05 min, 61 min and 10 min; four
+threads a stage and eight in detailed routing). Each stage is skipped when the hash of its inputs equals
 its stamp. `make signoff SIGNOFF_FLAGS=--record` also writes
 `runs/signoff.csv`.

@@ -358,7 +358,6 @@ Open and known weaknesses:
   inputs are the same, before `make signoff`. A build of `d032794` from an
   empty folder was not run; it would redo C8's and RL3's flow, whose two
   builds gave the same files.
-
 - Releases 1.0 and 1.1 keep the pixel-port fault that release 1.2 mends:
   behind a drained image that ends where the window stage's counters do
   not foresee it (a one-beat window, or a last line cut short by
@@ -402,7 +401,9 @@ Open and known weaknesses:
   check therefore failed on the clean copy. C5's latest is 1.605 ns.
 - The clock pins' slew rose to 109.4 ps (C2) and 119.3 ps (C5) at the
   typical corner with the smaller leaf buffers (limit 150 ps, 1.0:
-  60.3 ps). The output buffer's `res_sum` registers on the east edge stay
+  60.3 ps), and is 135.6 ps in release 1.2 (C8), whose ECO gives a
+  repeater to a clock wire over 0.20 ns at the slow corner (C6, without
+  it, read 179.07 ps). The output buffer's `res_sum` registers on the east edge stay
   the latest `clk` registers: no net above them has room for a lift.
 - Two builds of release 1.0's flow are not bit-identical: the clock-tree
   stage's mirroring visited tied nets in address order. Run BL1, 1.0
@@ -418,8 +419,8 @@ Open and known weaknesses:
   tool's mirroring, which has repeated in every build so far.
 - Each release run ran 590 rules of the kit's DRC deck (the sign-off leaves
   the kit's extra rules out of a release of over 10,000 cells); the `make
-  signoff` run before it ran 862 on the same GDS and found no violation
-  (RL1 and RL2).
+  signoff` run before or beside it ran 862 on the same GDS and found no
+  violation (RL1, RL2 and RL3).
 - In release 1.0 the setup margin is +0.237 ns, down from +0.501 ns in run
   F2, because the tree built by band is about 0.5 ns deeper and spreads
   0.667 ns, and the earliest macro clock pin arrives 0.508 ns before the

@@ -255,3 +255,23 @@ own checks 4 min) and the release run 15 min. The excerpt is
 ``runs/signoff_rl3.txt``, and the release checksums are in the integration
 notes, section 12.
 
+7 Run BL2: rebuild from an empty folder
+=======================================
+
+RL3's flow stages were built at ``24bb2ba``. To show that the release
+rebuilds from an empty folder at a commit that holds the record, run BL2
+was ``make signoff`` without ``--record`` in a fresh clone of ``2ea71dd``
+(``d032794`` with the run records and documents of the release added) with
+an empty build folder, and every stage ran (flow 1 h 26 min, sign-off
+43 min, own checks 7 min). It gave::
+
+    SIGNOFF PASS chert_roi: 31 passed; not applicable: frozen, rebuilt, levels
+
+with the record check 27 of 27 against C8's record, and every own check
+passed (views 33 of 33, image-end sweep without a mismatch). Its final DEF
+and netlist are RL3's and C8's, its GDS and SPEF files theirs but for their
+dates (``make release-sums``), and its views, latency reports, scan
+stitching report and layout picture are byte-identical to RL3's. Of the
+sign-off's 118 figures only the RTL simulation's run time differs from C8's. A build of ``d032794`` itself from
+an empty folder was not run.
+

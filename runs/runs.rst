@@ -90,6 +90,7 @@ C6      d9d0611   sign-off          +0.537    0         +0.091     n/a       0  
 C7      c9584f8   partial sign-off  not kept  not kept  not kept   n/a       n/a    not kept     release_1_2.rst
 C8      24bb2ba   sign-off          +0.540    0         +0.091     n/a       0      648,770      release_1_2.rst
 RL3     d032794   sign-off          +0.540    0         +0.091     n/a       0      648,770      release_1_2.rst
+BL2     2ea71dd   sign-off          +0.540    0         +0.091     n/a       0      648,770      release_1_2.rst
 ======  ========  ================  ========  ========  =========  ========  =====  ===========  =========================
 
 S1, S3, B1, B2, G1, D1, G2, F1b, G4 and X1 ran from scratch copies of the
@@ -126,7 +127,8 @@ antenna check (C7 was stopped once 28 checks had reported, and its slacks
 and area were not kept), and C8's record is ``runs/signoff.csv``. RL3 is the release run of
 release 1.2 at the commit that holds that record; its flow stages were
 built at ``24bb2ba``, whose flow inputs are the same, and it repeats C8's
-products. Hold at the clock tree stage is before the
+products. BL2 rebuilt release 1.2 from an empty build folder at a later
+commit with the same flow and passed. Hold at the clock tree stage is before the
 routed repair.
 From B1 on, WNS and hold are after the clock tree
 with estimated parasitics, and B1's and B2's hold is the routed figure

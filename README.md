@@ -355,9 +355,13 @@ Open and known weaknesses:
 - Release 1.2's release run RL3 did not build its flow at the release
   commit itself: its stages were built at `24bb2ba` in a fresh clone with
   an empty build folder, and the clone brought to `d032794`, whose flow
-  inputs are the same, before `make signoff`. A build of `d032794` from an
-  empty folder was not run; it would redo C8's and RL3's flow, whose two
-  builds gave the same files.
+  inputs are the same, before `make signoff`. Run BL2, `make signoff` in a
+  fresh clone of `2ea71dd` (the release commit with later run records and
+  documents) with an empty build folder, built the flow once more and gave
+  SIGNOFF PASS (31 passed, record check against C8's record included) and
+  every own check passed, with the final files of C8 and RL3 but for their
+  dates and the same views (`runs/release_1_2.rst`, section 7). A build of
+  `d032794` itself from an empty folder was not run.
 - Releases 1.0 and 1.1 keep the pixel-port fault that release 1.2 mends:
   behind a drained image that ends where the window stage's counters do
   not foresee it (a one-beat window, or a last line cut short by
